@@ -39,7 +39,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=directed", "+test=resets", "+test=config", "+test=passthrough", "+test=backpressure", "+test=channels", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=4", "+test=random +seed=5"]
+    "plusargs": ["+test=workload", "+test=directed", "+test=resets", "+test=config", "+test=passthrough", "+test=backpressure", "+test=channels", "+test=scan", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=4", "+test=random +seed=5"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pme_ref_model.sv",

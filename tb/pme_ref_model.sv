@@ -305,6 +305,7 @@ package pme_ref_model;
     int status_tag_known;
     bit [11:0] next_status_tag;
     int dropped_reported;
+    int last_drop_count;
     int refusals_seen;
     int commits_seen;
     int discards_expected;
@@ -907,6 +908,7 @@ package pme_ref_model;
             error("DROPPED status with a count of zero");
           dropped_reported += int'(word[127:64]);
           pending_drop_count = int'(word[127:64]);
+          last_drop_count = pending_drop_count;
           drop_status_waiting = 1;
         end
         KIND_DONE, KIND_REFUSED, KIND_REGISTER: command_status(word);
@@ -1016,7 +1018,8 @@ package pme_ref_model;
       end
       if (!drop_status_waiting)
         pending_drop_count = 0;
-      if (skipped_certain > pending_drop_count || pending_drop_count > skipped_any)
+      // the write side's count saturates at 255
+      if ((pending_drop_count < 255 && skipped_certain > pending_drop_count) || pending_drop_count > skipped_any)
         error($sformatf("command %h: %0d packets before it went without status (%0d of them outside a reset), DROPPED reported %0d",
                         record.sequence_number, skipped_any, skipped_certain, pending_drop_count));
       drop_status_waiting = 0;

@@ -6,6 +6,8 @@ module selayar_pme_tb;
   localparam real XBAR_PERIOD_NS = 0.8;
   localparam real RESET_MIN_NS = 20.0;
   localparam int RECOVERY_CYCLES = 16;
+  localparam int FINAL_CHECK_FIRST = 20;
+  localparam int FINAL_CHECK_LAST = 34;
 
   // clocks and resets
   logic clk_core;
@@ -96,7 +98,7 @@ module selayar_pme_tb;
   longint host_accepted;
 
   // egress side
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_NEVER} ready_mode_e;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCH, READY_NEVER, READY_SPARSE} ready_mode_e;
   ready_mode_e ready_mode;
   int ready_percent;
   int ready_stretch_left;
@@ -140,9 +142,26 @@ module selayar_pme_tb;
   int walking_index;
 
   // pass-through
+  typedef enum int {BUS_FIXED, BUS_WATCH, BUS_OFF} bus_mode_e;
   bit [319:0] bus_history0;
   bit [319:0] bus_history1;
   longint bus_checks;
+  bus_mode_e bus_mode;
+  int bus_check_skip;
+
+  // test mode, where the domain clocks pulse only in capture bursts that the bench counts at the ports
+  bit scan_clock_hold;
+  bit bus_watch_init;
+  bit [319:0] watch_stage1;
+  bit [319:0] watch_stage2;
+  longint xbar_pulse_cycles [$];
+  bit core_watch;
+  bit core_watch_init;
+  bit saved_valid;
+  bit saved_ready;
+  bit [95:0] saved_header;
+  bit [511:0] saved_data;
+  longint core_pulse_cycles [$];
 
   // page numbers
   int page_counter;
@@ -204,6 +223,11 @@ module selayar_pme_tb;
     bus_history0 = '0;
     bus_history1 = '0;
     bus_checks = 0;
+    bus_mode = BUS_FIXED;
+    bus_check_skip = 0;
+    bus_watch_init = 0;
+    core_watch = 0;
+    core_watch_init = 0;
     watchdog_ns = 400000;
   end
 
@@ -221,11 +245,13 @@ module selayar_pme_tb;
     forever #(XBAR_PERIOD_NS / 2.0) clk_xbar = ~clk_xbar;
   end
 
-  // clk_scan runs in functional mode too, where nothing may use it
+  // clk_scan runs in functional mode too, where nothing may use it. The scan run holds it low around every
+  // change of test_scan_enable, as the tester does.
   initial begin
     clk_scan = 1'b0;
+    scan_clock_hold = 1'b0;
     #0.003;
-    forever #5.0 clk_scan = ~clk_scan;
+    forever #5.0 clk_scan = scan_clock_hold ? 1'b0 : ~clk_scan;
   end
 
   initial begin
@@ -264,7 +290,11 @@ module selayar_pme_tb;
     model.cycle = cycle;
     copy_writes_before = model.copy_writes_total;
 
-    if (!rst_core_n) begin
+    // in test mode the port rules of functional mode do not apply, and the reset counts restart on leaving it
+    if (test_mode) begin
+      core_reset_cycles = 0;
+      core_run_cycles = 0;
+    end else if (!rst_core_n) begin
       core_reset_cycles++;
       core_run_cycles = 0;
     end else begin
@@ -274,7 +304,7 @@ module selayar_pme_tb;
     end
     if (core_run_cycles > 8 && !rsp_in_ready)
       model.error("rsp_in_ready is low outside reset");
-    if (test_scan_out != '0)
+    if (!test_mode && test_scan_out != '0)
       model.error("test_scan_out is not low");
     if (core_reset_cycles > RESET_ENTRY_CYCLES) begin
       reset_port_checks++;
@@ -286,15 +316,35 @@ module selayar_pme_tb;
         model.error("req_out_valid is high while rst_core_n is low");
     end
 
+    // egress in test mode. A change at the port shows a capture pulse at the edge before, and the request that
+    // was on the port left at that pulse if the crossbar was ready.
+    if (test_mode && core_watch) begin
+      if (core_watch_init) begin
+        core_watch_init = 0;
+      end else if (req_out_valid != saved_valid || req_out_header != saved_header || req_out_data != saved_data) begin
+        core_pulse_cycles.push_back(cycle - 1);
+        if (saved_valid && saved_ready) begin
+          egress_transfers++;
+          model.egress(saved_header, saved_data);
+        end
+      end
+      saved_valid = req_out_valid;
+      saved_ready = req_out_ready;
+      saved_header = req_out_header;
+      saved_data = req_out_data;
+    end
+    if (test_mode)
+      egress_waiting = 0;
+
     // egress. Transfers count only once rst_core_n has risen, because the outputs are unknown until the
     // first reset reaches the logic.
-    if (egress_waiting && rst_core_n && core_reset_cycles == 0) begin
+    if (!test_mode && egress_waiting && rst_core_n && core_reset_cycles == 0) begin
       if (!req_out_valid)
         model.error("req_out_valid fell before the crossbar took the request");
       else if (req_out_header != egress_saved_header || req_out_data != egress_saved_data)
         model.error("egress request changed before the crossbar took it");
     end
-    if (req_out_valid && req_out_ready && core_started && core_reset_cycles <= RESET_ENTRY_CYCLES) begin
+    if (!test_mode && req_out_valid && req_out_ready && core_started && core_reset_cycles <= RESET_ENTRY_CYCLES) begin
       egress_transfers++;
       model.egress(req_out_header, req_out_data);
       if (req_out_header[23:16] != model.engine_requester()) begin
@@ -317,7 +367,7 @@ module selayar_pme_tb;
         last_mirror_egress = cycle;
       end
     end
-    egress_waiting = req_out_valid && !req_out_ready && rst_core_n;
+    egress_waiting = !test_mode && req_out_valid && !req_out_ready && rst_core_n;
     egress_saved_header = req_out_header;
     egress_saved_data = req_out_data;
 
@@ -369,6 +419,7 @@ module selayar_pme_tb;
       READY_ALWAYS: req_out_ready <= 1'b1;
       READY_RANDOM: req_out_ready <= random_below(100) < ready_percent;
       READY_NEVER: req_out_ready <= 1'b0;
+      READY_SPARSE: req_out_ready <= cycle % 16 == 0;
       default: begin
         if (ready_stretch_left <= 0) begin
           ready_stretch_level = !ready_stretch_level;
@@ -387,11 +438,31 @@ module selayar_pme_tb;
   always @(posedge clk_xbar) begin
     xbar_cycle = xbar_cycle + 1;
 
-    if (xbar_cycle > 2) begin
-      bus_checks++;
-      if (bus_out_flit != bus_history1)
-        model.error($sformatf("bus_out_flit %h differs from bus_in_flit two clk_xbar cycles earlier %h",
-                              bus_out_flit, bus_history1));
+    if (bus_mode == BUS_FIXED) begin
+      if (bus_check_skip > 0) begin
+        bus_check_skip--;
+      end else if (xbar_cycle > 2) begin
+        bus_checks++;
+        if (bus_out_flit != bus_history1)
+          model.error($sformatf("bus_out_flit %h differs from bus_in_flit two clk_xbar cycles earlier %h",
+                                bus_out_flit, bus_history1));
+      end
+    end else if (bus_mode == BUS_WATCH) begin
+      // the watch starts while the clock runs, so the stages hold the last two flits
+      if (bus_watch_init) begin
+        watch_stage2 = bus_history1;
+        watch_stage1 = bus_history0;
+        bus_watch_init = 0;
+      end else if (bus_out_flit != watch_stage2) begin
+        bus_checks++;
+        if (bus_out_flit == watch_stage1) begin
+          xbar_pulse_cycles.push_back(xbar_cycle - 1);
+          watch_stage2 = watch_stage1;
+          watch_stage1 = bus_history0;
+        end else begin
+          model.error($sformatf("bus_out_flit %h is neither bus stage's flit", bus_out_flit));
+        end
+      end
     end
     bus_history1 = bus_history0;
     bus_history0 = bus_in_flit;
@@ -1002,10 +1073,11 @@ module selayar_pme_tb;
     int channel;
     line_addr_t lines [$];
     key = fresh_page(roomy_set(3));
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8; i++)
       lines.push_back(line_address(key, 8 + 6 * i));
-      model.hold_line[line_address(key, 8 + 6 * i)] = 1;
-    end
+    lines.push_back(line_address(key, LINES - 1));
+    foreach (lines[i])
+      model.hold_line[lines[i]] = 1;
     wait_free_channel(channel);
     migrate_and_wait(key, channel);
     foreach (lines[i]) begin
@@ -1190,6 +1262,53 @@ module selayar_pme_tb;
     wait_host_idle(5000);
   endtask
 
+  // with COPY_TIMEOUT at zero the forced finish is asked for as the first pass ends, while the channel checks its
+  // clean page and writes to its copied lines are past S2. Their mirror writes queue behind another page's, so the
+  // final check finds them and the channel waits for them before it commits. The window is a few cycles wide, so
+  // the release of the last response is swept.
+  task automatic directed_final_check_mirror();
+    page_key_t backlog;
+    line_addr_t backlog_last;
+    int backlog_channel;
+    backlog = fresh_page(roomy_set(3));
+    backlog_last = line_address(backlog, LINES - 1);
+    model.hold_line[backlog_last] = 1;
+    wait_free_channel(backlog_channel);
+    migrate_and_wait(backlog, backlog_channel);
+    wait_held(backlog_last, 20000);
+    wait_copy_writes(backlog, LINES - 1, 20000);
+    write_register(REG_COPY_TIMEOUT, 64'd0);
+    for (int offset = FINAL_CHECK_FIRST; offset <= FINAL_CHECK_LAST; offset++) begin
+      page_key_t key;
+      line_addr_t last;
+      int channel;
+      key = fresh_page(roomy_set(3));
+      last = line_address(key, LINES - 1);
+      model.hold_line[last] = 1;
+      wait_free_channel(channel);
+      migrate_and_wait(key, channel);
+      wait_held(last, 20000);
+      wait_copy_writes(key, LINES - 1, 20000);
+      for (int i = 0; i < 24; i++)
+        host_write(line_address(backlog, i));
+      for (int i = 0; i < 6; i++)
+        host_write(line_address(key, i));
+      model.hold_line.delete(last);
+      model.release_held(last, 0, cycle + offset);
+      wait_commit(key, 20000);
+      wait_host_idle(5000);
+      for (int i = 0; i < 6; i++)
+        host_read(line_address(key, i));
+      host_read(last);
+      wait_host_idle(5000);
+    end
+    write_register(REG_COPY_TIMEOUT, 64'd4096);
+    model.hold_line.delete(backlog_last);
+    model.release_held(backlog_last, 0, cycle + 1);
+    wait_commit(backlog, 20000);
+    read_whole_page(backlog);
+  endtask
+
   // INSTALL brings a redirect back after a core reset
   task automatic directed_install_after_reset();
     page_key_t key;
@@ -1310,6 +1429,8 @@ module selayar_pme_tb;
     directed_steady_writes();
     $display("NOTE DR-13 hot line");
     directed_hot_line();
+    $display("NOTE final check of a forced finish with mirror writes queued");
+    directed_final_check_mirror();
     $display("NOTE INSTALL after a core reset");
     directed_install_after_reset();
     $display("NOTE stale response after a core reset");
@@ -1508,6 +1629,30 @@ module selayar_pme_tb;
     else
       $display("NOTE %0d of 64 back-to-back packets were dropped", model.dropped_reported - dropped_before);
     expect_register(REG_DROP_COUNT, 64'(model.dropped_reported), "DROP_COUNT after overflow");
+
+    // with egress refused, the command sequencer waits to load a status, the FIFO stays full and more than 255
+    // packets are dropped in a row. The crossbar then takes one request in sixteen cycles, so every status
+    // fills the egress queue again and each DROPPED status waits for the status unit. The next packet is
+    // sent once the FIFO has room and carries the saturated count.
+    $display("NOTE config: drop count saturation");
+    ready_mode = READY_NEVER;
+    config_window = 0;
+    config_gap = 0;
+    for (int i = 0; i < 300; i++)
+      send_command(CMD_READ_REG, register_arguments(REG_RECOPY_LIMIT, '0), record);
+    while (config_queue.size() > 0)
+      @(posedge clk_xbar);
+    wait_cycles(20);
+    ready_mode = READY_SPARSE;
+    wait_cycles(64);
+    config_gap = 3;
+    config_window = 4;
+    config_sync();
+    ready_mode = READY_ALWAYS;
+    if (model.last_drop_count != 255)
+      model.error($sformatf("the packet after 300 against a full FIFO carried a drop count of %0d, expected 255",
+                            model.last_drop_count));
+    expect_register(REG_DROP_COUNT, 64'(model.dropped_reported), "DROP_COUNT after a saturated count");
     write_register(REG_CONTROL, 64'h1);
     wait_quiet(5000);
   endtask
@@ -2111,11 +2256,155 @@ module selayar_pme_tb;
     write_register(REG_RECOPY_LIMIT, 64'd3);
     for (int channel = 0; channel < CHANNELS; channel++)
       channel_recopy_passes(channel, 3);
+    write_register(REG_RECOPY_LIMIT, 64'd7);
+    channel_recopy_passes(CHANNELS - 1, 7);
     write_register(REG_RECOPY_LIMIT, 64'd4);
     for (int trial = 0; trial < 2; trial++)
       egress_burst(trial, 3 * trial);
     commit_order();
     egress_share();
+    config_sync();
+  endtask
+
+  // scan shift and capture at the ports
+  task automatic capture_burst(input bit xbar, input int pulses_minus_one);
+    test_capture_xbar = xbar;
+    test_capture_pulses = 2'(pulses_minus_one);
+    step_off_edges();
+    test_scan_enable = 1'b1;
+    wait_cycles(6);
+    step_off_edges();
+    test_scan_enable = 1'b0;
+    wait_cycles(40);
+  endtask
+
+  function automatic void check_pulses(input string domain, input longint pulses [$], input int first,
+                                       input int expected);
+    int count;
+    count = pulses.size() - first;
+    if (count != expected)
+      model.error($sformatf("%s capture burst gave %0d pulses, expected %0d", domain, count, expected));
+    else if (count > 1 && pulses[pulses.size()-1] - pulses[first] != count - 1)
+      model.error($sformatf("%s capture pulses were not on consecutive cycles", domain));
+  endfunction
+
+  task automatic test_scan();
+    int xbar_first;
+    int core_first;
+    int waited;
+    page_key_t key;
+    watchdog_ns = 100000;
+    model.latency = 12;
+    scan_clock_hold = 1'b1;
+    bring_up();
+    for (int i = 0; i < 4; i++)
+      plain_pages.push_back(fresh_page(-1));
+    check_latency();
+
+    // each burst length on each domain, from functional state with no shift. The clk_core pulses are counted
+    // at the egress port, where six reads wait behind a refusing crossbar, and the clk_xbar pulses at
+    // bus_out_flit.
+    for (int pulses = 1; pulses <= 4; pulses++) begin
+      $display("NOTE scan: capture bursts of %0d pulses", pulses);
+      ready_mode = READY_NEVER;
+      wait_cycles(2);
+      for (int i = 0; i < 6; i++)
+        host_read(line_address(plain_pages[pulses - 1], 8 * pulses + i));
+      waited = 0;
+      while (host_queue.size() > 0 && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (host_queue.size() > 0)
+        model.error("ingress did not take six reads behind a refusing crossbar");
+      wait_cycles(10);
+      bus_mode = BUS_WATCH;
+      bus_watch_init = 1;
+      wait_cycles(4);
+
+      step_off_edges();
+      test_mode = 1'b1;
+      core_watch = 1;
+      core_watch_init = 1;
+      wait_cycles(4);
+      ready_mode = READY_ALWAYS;
+      wait_cycles(4);
+
+      xbar_first = xbar_pulse_cycles.size();
+      core_first = core_pulse_cycles.size();
+      capture_burst(1, pulses - 1);
+      check_pulses("clk_xbar", xbar_pulse_cycles, xbar_first, pulses);
+      check_pulses("clk_core", core_pulse_cycles, core_first, 0);
+
+      xbar_first = xbar_pulse_cycles.size();
+      core_first = core_pulse_cycles.size();
+      capture_burst(0, pulses - 1);
+      check_pulses("clk_xbar", xbar_pulse_cycles, xbar_first, 0);
+      check_pulses("clk_core", core_pulse_cycles, core_first, pulses);
+
+      step_off_edges();
+      test_mode = 1'b0;
+      core_watch = 0;
+      bus_mode = BUS_FIXED;
+      bus_check_skip = 2;
+      wait_host_idle(2000);
+    end
+
+    // shift with both resets high, so every flop takes clk_scan, idle channels included
+    $display("NOTE scan: shift, then the reset bypass in capture");
+    wait_quiet(5000);
+    config_sync();
+    bus_mode = BUS_OFF;
+    step_off_edges();
+    test_mode = 1'b1;
+    wait_cycles(4);
+    step_off_edges();
+    test_scan_enable = 1'b1;
+    wait_cycles(4);
+    scan_clock_hold = 1'b0;
+    #(16 * 10.0);
+    scan_clock_hold = 1'b1;
+    #(12.0);
+
+    // in test mode rst_core_n reaches the logic without the synchronizer, so one pulse puts the ports in
+    // reset, and two after the release bring rsp_in_ready back
+    step_off_edges();
+    rst_core_n = 1'b0;
+    capture_burst(0, 0);
+    if (req_in_ready || rsp_in_ready || req_out_valid)
+      model.error("a port is not in reset after one capture pulse with rst_core_n low in test mode");
+    step_off_edges();
+    rst_core_n = 1'b1;
+    capture_burst(0, 1);
+    if (!rsp_in_ready)
+      model.error("rsp_in_ready is low two capture pulses after rst_core_n rose in test mode");
+
+    // back to functional mode through both resets
+    step_off_edges();
+    rst_core_n = 1'b0;
+    rst_xbar_n = 1'b0;
+    wait_cycles(2);
+    step_off_edges();
+    test_mode = 1'b0;
+    bus_mode = BUS_FIXED;
+    bus_check_skip = 2;
+    #(RESET_MIN_NS + 1.3);
+    step_off_edges();
+    rst_xbar_n = 1'b1;
+    rst_core_n = 1'b1;
+    model.core_reset_end();
+    wait_cycles(RECOVERY_CYCLES);
+    recover_after_core_reset();
+
+    // the engine works after test mode
+    $display("NOTE scan: migration after test mode");
+    key = fresh_page(roomy_set(3));
+    migrate_and_wait(key, 0);
+    write_burst(key, 24, 8);
+    wait_commit(key, 20000);
+    read_whole_page(key);
+    check_latency();
+    wait_quiet(5000);
     config_sync();
   endtask
 
@@ -2196,6 +2485,7 @@ module selayar_pme_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "channels": test_channels();
+      "scan": test_scan();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
