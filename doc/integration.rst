@@ -4,8 +4,7 @@ Selayar-PME integration notes
 Selayar-PME is placed once in each quadrant of the switch, four times in
 all, between the quadrant's ingress and its crossbar port. The ``engine_id``
 strap gives each instance its quadrant number. The block is a rectangle of
-about 172 um east-west by 215 um north-south (an estimate until the first
-synthesis), with the request and bus pins on the west and east edges, the
+165.73 um east-west by 207.17 um north-south, with the request and bus pins on the west and east edges, the
 response pins on the south edge, and clocks, resets, test and strap pins on
 the north edge. The ports, packets and registers are given in the
 Selayar-PME interface document, and the sizes and budgets in the Selayar-PME
