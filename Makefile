@@ -71,8 +71,15 @@ handoff: final
 			CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
 	done
 
+# the whole sign-off on the routed level, then the project's own scripts;
+# each runs to its end and any failure fails the target
 signoff: final
-	signoff run signoff/selayar_pme.toml
+	@status=0; \
+	signoff run signoff/selayar_pme.toml -j $(NUM_CORES) || status=1; \
+	python3 scripts/scan_shift_sim.py $(RESULTS_DIR)/6_final.odb --work $(CURDIR)/build/scan_sim_final || status=1; \
+	TARGET_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -no_init scripts/check_targets.tcl || status=1; \
+	tests/run_four_state.sh || status=1; \
+	exit $$status
 
 -include model/model.mk
 

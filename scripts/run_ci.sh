@@ -37,8 +37,8 @@ bad_floorplan() {
         FLOW_CONFIG=tests/cases/max_layer_m8.mk openroad -exit -no_init scripts/check_floorplan.tcl
 }
 
-# function: lock, design.json, bench and mutants
-step function signoff run signoff/selayar_pme.toml --only lock,design,bench,mutants -j "$cores" --out "$out/function"
+# function: lock, design.json, bench, mutants and coverage
+step function signoff run signoff/selayar_pme.toml --only lock,design,bench,mutants,coverage -j "$cores" --out "$out/function"
 
 # clock controller bench, and the four-state run of the RTL from reset
 step occ_bench tests/run_occ_tb.sh verilator
