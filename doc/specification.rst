@@ -794,16 +794,17 @@ buffers.
    * - macros
      - placement
    * - tag and descriptor SRAMs
-     - west, the tag SRAM mirrored with its pins east, the descriptor SRAM beside it with its pins west, around a 20 um lookup channel. Together 70 um wide.
+     - west, the tag SRAM mirrored with its pins east, the descriptor SRAM beside it with its pins west, around a 16 um lookup channel. Together 66 um wide.
    * - bitmap register files
      - a facing pair around a 15 um channel under the tag SRAM, 31.7 um wide. With the tag SRAM it stacks to 80.4 um.
    * - line buffer pair
-     - east, at the south edge, two 64x256 around a 20 um channel that holds the response register and the cut-through path. 86.5 um wide.
+     - east, at the south edge, two 64x256 around a 29.2 um channel that holds the line buffer's write and read paths. 95.7 um wide.
    * - mirror pair
      - east, above the line buffer pair, built the same way
 
-The west and east groups take 156.5 um of the 172 um width. The two east
-pairs stack to 93.6 um of the 100 um field.
+The west and east groups fill the 161.7 um core width with no channel
+between them, the descriptor SRAM backing onto the line buffer pair. The
+two east pairs stack to 93.6 um of the 100 um field.
 
 The bus pins sit at the top of the west and east edges, bit i at the same
 height on both edges. Bus stage 1 is placed by script in a column at one
@@ -812,6 +813,21 @@ which splits the wire into three equal parts within the bus port budgets.
 The request pins spread over the request and copy bands on both edges, and
 the response pins sit on the south edge under the line buffer pair. The
 integration notes give the pin order.
+
+The lookup channel is held to 16 um, the narrowest channel whose rows get
+taps, and the pair channel takes the rest of the core width, 29.2 um. At
+20 um the pair channel overflowed global routing, because it carries the
+pins of four macros, the hold buffers at their inputs, and both read paths
+to egress.
+
+The response port register is the one port register that does not sit
+against its edge. Placed at its pins, it filled the south end of the line
+buffer channel, where the 512 pin wires, the register and both macros'
+data met, and global routing overflowed by 770 tracks. Its data flops are
+therefore placed by script in a band of 24 rows just north of the mirror
+pair, each above its own pin, so that the pin wires run straight north over
+both pairs on M5 and M7. The wire is about 100 um long, well inside the
+450 ps that the response input delay leaves.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and M7 and M8 straps, and the block's supply pins are its M8 straps.
@@ -1089,19 +1105,21 @@ the interface document, and checks the block against a transaction model.
    * - ``+test=workload``
      - one page migrating on every channel (8 at a time, 32 in all) under host requests on a third of the cycles, with a 250-cycle device round trip. No host read after any commit sees stale data. Prints ``FIGURE copy_cycles_per_line`` and gives the activity for power.
    * - ``+test=directed``
-     - the model counterexamples and the review cases, one scenario each
+     - the model counterexamples and the review cases, one scenario each, including the re-copy of line 63 and a forced finish whose last check still finds mirror writes queued
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after each reset ends, both resets at the minimum length from a random state and in each cycle of a transfer between the clocks, the sweep, the response drain, INSTALL and HOST_ENABLE after a clk_core reset
    * - ``+test=config``
-     - each command and register, refusals, FIFO overflow and DROPPED status
+     - each command and register, refusals, FIFO overflow and DROPPED status, and the drop count held at 255
    * - ``+test=passthrough``
      - exactly two clk_xbar cycles on each bus bit, in and out of reset
    * - ``+test=backpressure``
      - egress refusals with response bursts, parked lines
    * - ``+test=channels``
-     - round-robin service of the channels, and on every channel the first-read fence with a host write waiting in S3, re-copy passes up to RECOPY_LIMIT and the forced finish, and the host share of egress under a burst of copy writes
+     - round-robin service of the channels, and on every channel the first-read fence with a host write waiting in S3, re-copy passes up to RECOPY_LIMIT (7 on one channel) and the forced finish, and the host share of egress under a burst of copy writes
    * - ``+test=random``
      - mixed host traffic, migrations, commands and backpressure from a seed (seeds 1, 2, 4 and 5)
+   * - ``+test=scan``
+     - capture bursts of one to four pulses on each domain from functional state, with the exact count on consecutive cycles at the ports and no pulse on the other domain, a shift with every flop on clk_scan, the reset bypass in capture, and a migration after test mode ends
 
 The clock controller testbench drives each controller at each burst setting
 and checks the exact pulse count and that no glitch enters or leaves

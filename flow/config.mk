@@ -58,16 +58,16 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 # placement
 export PLACE_DENSITY ?= 0.62
 export SCAN_STITCH_TCL ?= $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/bus_stages.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/fixed_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/post_place_skip_io.tcl
 
 # clock tree and repair
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # small sink clusters keep leaf nets short; with the default clusters one
 # leaf net ran 40 um of M5
 export CTS_CLUSTER_DIAMETER   = 20
 export CTS_CLUSTER_SIZE       = 16
-export HOLD_SLACK_MARGIN      ?= 20
+export HOLD_SLACK_MARGIN      ?= 10
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl

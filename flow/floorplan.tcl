@@ -44,15 +44,21 @@ set mirror_hi   [find_macro {^u_mirror[./]u_data_ram_hi[./]u_ram$}]
 # least 14 um plus both halos. The bitmap pair stays within the width of the
 # tag macro, so that the descriptor looks across the lookup channel at the
 # tag's pin edge rather than at the back of a register file.
-set pair_channel   20.0
-set lookup_channel 20.0
-set bitmap_channel 16.0
+# The lookup channel is held to the narrowest tapped width, and the pair
+# channel takes the rest of the core width. At 20 um the pair channel
+# overflowed global routing by 770 tracks and more, since it carries the
+# pins of four macros, their hold buffers and both read paths to egress.
 set row_halo $::env(MACRO_ROWS_HALO_X)
 set min_channel [expr { 14.0 + 2 * $row_halo }]
+set lookup_channel $min_channel
+set bitmap_channel 16.0
 
 # east field: line buffer pair on the south edge, mirror pair above it
 set ram_width [ord::dbu_to_microns [[$line_hi getMaster] getWidth]]
 set ram_height [ord::dbu_to_microns [[$line_hi getMaster] getHeight]]
+set tag_width [ord::dbu_to_microns [[$tag_ram getMaster] getWidth]]
+set desc_width [ord::dbu_to_microns [[$desc_ram getMaster] getWidth]]
+set pair_channel [expr { $core_x1 - $core_x0 - $tag_width - $lookup_channel - $desc_width - 2 * $ram_width }]
 set east_x1 $core_x1
 set east_x0 [expr { $east_x1 - 2 * $ram_width - $pair_channel }]
 
@@ -68,7 +74,6 @@ place_at $mirror_lo $east_x0 [expr { $core_y0 + $ram_height }] MY
 place_at $tag_ram $core_x0 $core_y0 MY
 lassign [macro_box $tag_ram] - - tag_x1 tag_y1
 
-set desc_width [ord::dbu_to_microns [[$desc_ram getMaster] getWidth]]
 set desc_x0 [expr { $tag_x1 + $lookup_channel }]
 if { $east_x0 - ($desc_x0 + $desc_width) < $min_channel } {
   set desc_x0 [expr { $east_x0 - $desc_width }]

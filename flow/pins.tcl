@@ -32,12 +32,15 @@ proc place_side { places side } {
   set die [[ord::get_db_block] getDieArea]
   set die_x1 [ord::dbu_to_microns [$die xMax]]
   set die_y1 [ord::dbu_to_microns [$die yMax]]
+  # the location is the pin's centre, so it stands half its depth inside the edge
+  set depth 0.2
+  set inset [expr { $depth / 2 }]
   foreach {pin position} $places {
     switch $side {
-      west { place_pin -pin_name $pin -layer M4 -location [list 0 $position] -pin_size {0.2 0.024} }
-      east { place_pin -pin_name $pin -layer M4 -location [list $die_x1 $position] -pin_size {0.2 0.024} }
-      south { place_pin -pin_name $pin -layer M5 -location [list $position 0] -pin_size {0.024 0.2} }
-      north { place_pin -pin_name $pin -layer M5 -location [list $position $die_y1] -pin_size {0.024 0.2} }
+      west { place_pin -pin_name $pin -layer M4 -location [list $inset $position] -pin_size [list $depth 0.024] }
+      east { place_pin -pin_name $pin -layer M4 -location [list [expr { $die_x1 - $inset }] $position] -pin_size [list $depth 0.024] }
+      south { place_pin -pin_name $pin -layer M5 -location [list $position $inset] -pin_size [list 0.024 $depth] }
+      north { place_pin -pin_name $pin -layer M5 -location [list $position [expr { $die_y1 - $inset }]] -pin_size [list 0.024 $depth] }
     }
   }
 }

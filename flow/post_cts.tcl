@@ -11,43 +11,86 @@ proc tree_buffers { net } {
   return $found
 }
 
-proc drives_registers { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"
-         && [[[$iterm getInst] getMaster] isSequential] } {
-      return 1
+# latest slow-corner clock arrival of the registers on each leaf net, in ps
+proc leaf_arrivals { } {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [$pin net]
+    if { $net == "NULL" } {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if { $corner != "slow" || $edge != "rise" || $clock == "clk_scan" } {
+        continue
+      }
+      set name [get_full_name $net]
+      set time [expr { $time * 1e12 }]
+      if { ![dict exists $found $name] || [dict get $found $name] < $time } {
+        dict set found $name $time
+      }
     }
   }
-  return 0
+  return $found
 }
 
-# leaf nets of the buffered tree below a net, with their drivers
-proc tree_leaves { net } {
-  set leaves {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports test_scan_enable]
+set arrivals [leaf_arrivals]
+unset_case_analysis [get_ports test_scan_enable]
+
+# every net of the buffered tree below a net, with its driver
+proc tree_nets { net } {
+  set found {}
   set frontier [list $net]
   while { [llength $frontier] } {
     set next {}
     foreach parent $frontier {
       foreach buffer [tree_buffers $parent] {
         set child [[$buffer getFirstOutput] getNet]
-        if { $child == "NULL" } {
-          continue
+        if { $child != "NULL" } {
+          lappend found [list $child $buffer]
+          lappend next $child
         }
-        if { [drives_registers $child] } {
-          lappend leaves [list $child $buffer]
-        }
-        lappend next $child
       }
     }
     set frontier $next
   }
-  return $leaves
+  return $found
+}
+
+# slow-corner arrival of the rising clock at a pin, in ps
+proc pin_arrival { pin_name { update 1 } } {
+  if { $update } {
+    sta::worst_slack_cmd max
+  }
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock corner edge
+    if { $corner == "slow" && $edge == "rise" && $clock != "clk_scan" } {
+      set time [expr { $time * 1e12 }]
+      if { $latest == "" || $time > $latest } {
+        set latest $time
+      }
+    }
+  }
+  return $latest
 }
 
 # sram clock pins
-# each pin joins the leaf net of its own tree whose buffer stands nearest,
-# so that the macro is clocked with the flops around it
+# Each pin is tried on the nearest tree nets, at every level of the tree,
+# and stays on the one that clocks it nearest a target 60 ps ahead of the
+# middle of its tree's register arrivals. Every fakeram input needs 50 ps
+# of hold, and an early macro clock gives it from the skew instead of from
+# three or four hold buffers an input in the pin channels, which overflowed
+# global routing. Joined to the nearest leaf, the tag macro came 150 ps
+# before the register files (run cts_8ch).
 set block [ord::get_db_block]
+set_case_analysis 0 [get_ports test_scan_enable]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -58,26 +101,72 @@ foreach inst [$block getInsts] {
       continue
     }
     set net_name [$property getValue]
-    set leaves [tree_leaves [$block findNet $net_name]]
-    if { ![llength $leaves] } {
-      utl::error FLW 931 "no leaf of the $net_name tree for [[$iterm getInst] getName]"
-    }
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf net buffer
-      lassign [$buffer getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $best == "" || $distance < $best } {
-        set best $distance
-        set chosen $net
+    set nets [tree_nets [$block findNet $net_name]]
+    set times {}
+    foreach entry $nets {
+      set name [[lindex $entry 0] getName]
+      if { [dict exists $arrivals $name] } {
+        lappend times [dict get $arrivals $name]
       }
     }
+    if { ![llength $times] } {
+      utl::error FLW 931 "no register leaf of the $net_name tree for [$inst getName]"
+    }
+    set times [lsort -real $times]
+    set middle [lindex $times [expr { [llength $times] / 2 }]]
+    set target [expr { $middle - 60.0 }]
+
+    # rank the nets by their driver's arrival plus about 0.3 ps a micron of
+    # wire to the pin, and time the best few on the pin itself; a long branch
+    # off the trunk costs 1 ps a 10 um in the choice
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set candidates {}
+    sta::worst_slack_cmd max
+    foreach entry $nets {
+      lassign $entry net buffer
+      lassign [$buffer getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      set driver [pin_arrival "[$buffer getName]/[[[$buffer getFirstOutput] getMTerm] getName]" 0]
+      if { $driver == "" } {
+        continue
+      }
+      set guess [expr { $driver + 0.3 * [ord::dbu_to_microns $distance] }]
+      set score [expr { abs($guess - $target) + 0.1 * [ord::dbu_to_microns $distance] }]
+      lappend candidates [list $score $distance $net]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set best ""
+    set tried 0
+    foreach candidate $candidates {
+      lassign $candidate - distance net
+      if { $tried >= 10 } {
+        break
+      }
+      $iterm connect $net
+      set arrival [pin_arrival $pin_name]
+      $iterm disconnect
+      incr tried
+      if { $arrival == "" } {
+        continue
+      }
+      set offset [expr { abs($arrival - $target) + 0.1 * [ord::dbu_to_microns $distance] }]
+      if { $best == "" || $offset < $best } {
+        set best $offset
+        set chosen $net
+        set chosen_arrival $arrival
+        set chosen_distance $distance
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 932 "no tree net clocks $pin_name"
+    }
     $iterm connect $chosen
-    puts [format "post_cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$chosen getName] [ord::dbu_to_microns $best]]
+    puts [format "post_cts: %s on %s, %.1f um from its buffer, %.1f ps against a target of %.1f ps (%d nets tried)" \
+      $pin_name [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival $target $tried]
   }
 }
+unset_case_analysis [get_ports test_scan_enable]
 
 # controller registers back on the raw clock
 foreach inst [$block getInsts] {
@@ -151,6 +240,22 @@ foreach clock {clk_core clk_xbar} {
   }
   puts [format "post_cts: %s arrivals %.1f to %.1f ps after %d pad buffers" $clock $earliest $latest $count]
 }
+
+# arrival range of each gated group and of the free registers
+set groups [dict create]
+dict for {name time} [leaf_arrivals] {
+  regsub {^clknet_\S*?_(leaf_)?\d*_*} $name {} group
+  if { [dict exists $groups $group] } {
+    lassign [dict get $groups $group] low high count
+    dict set groups $group [list [expr { min($low, $time) }] [expr { max($high, $time) }] [incr count]]
+  } else {
+    dict set groups $group [list $time $time 1]
+  }
+}
+dict for {group range} $groups {
+  puts [format "post_cts: leaves of %-40s %4d, latest register %.1f to %.1f ps" $group \
+    [lindex $range 2] [lindex $range 0] [lindex $range 1]]
+}
 unset_case_analysis [get_ports test_scan_enable]
 
 # port delays count from the mean arrival at the port registers, which the
@@ -165,9 +270,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing_helper -setup
-# hold repair can stop at its buffer limit (RSZ-0060) while the tree is
-# unbalanced; the database is kept so that the misses can be read
-if { [catch { repair_timing_helper -hold } message] } {
+# The platform bars every *xp* cell, the delay cells among them. Every scan
+# link from QN straight to SI needs a little hold delay, and one delay cell
+# gives it with less area than a chain of buffers, so the smallest is freed
+# for hold repair here. The larger ones add over 250 ps at SS and broke the
+# setup of the response port bits (run cts_d). Repair can still stop at its buffer limit (RSZ-0060);
+# the database is then kept so that the misses can be read.
+unset_dont_use [get_lib_cells */HB1xp67_*]
+if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
   puts "post_cts: hold repair stopped: $message"
 }
 detailed_placement

@@ -42,12 +42,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # clock gates and multiplexers
 # The controllers' burst gates and multiplexers stand ahead of the whole
 # tree, and each functional gate drives several hundred flops, so all are
-# taken to a strong LVT size.
+# taken to a strong SLVT size. At LVT the gate and the multiplexer took
+# 54 ps each, a third of the insertion budget (run cts_8ch).
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if { $master == "ICGx1_ASAP7_75t_R" } {
-    replace_cell [$inst getName] ICGx4_ASAP7_75t_L
+    replace_cell [$inst getName] ICGx5_ASAP7_75t_SL
   } elseif { [regexp {^u_occ_(core|xbar)\.u_clock_mux\.u_mux$} [$inst getName]] } {
-    replace_cell [$inst getName] AO22x2_ASAP7_75t_L
+    replace_cell [$inst getName] AO22x2_ASAP7_75t_SL
   }
 }
