@@ -75,6 +75,10 @@ export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# global routing left about 80 tracks of overflow over the west line buffer
+# and mirror macros, where M6 is the only horizontal layer (run grt_b); the
+# detailed router is left to clear them
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
