@@ -1127,7 +1127,9 @@ capture. The project's scripts run a shift simulation through each chain, a
 four-state simulation in which no control output is unknown after reset, and
 the checks of the figures above that ``signoff`` does not measure:
 utilization, skew and insertion window, SLVT share, chain count and balance,
-pin sides and bus pin order.
+pin sides and bus pin order. The block is one flat level, so there is no
+flat timing across a hierarchy to script; ``signoff`` times the whole level
+in every mode.
 
 The throughput figure is taken over a window of the workload run. Cycles are
 counted from the first copy read that leaves egress. The window opens at the

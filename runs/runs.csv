@@ -7,3 +7,11 @@ cts_8ch_stock,2026-12-24,0929758,clock tree (stopped before repair),,,,,,,,
 cts_8ch_default_clusters,2026-12-24,0929758,clock tree (hold repair RSZ-0060),,,,,,,,
 cts_8ch,2026-12-24,0929758,clock tree and repair,-46.3,133.5,-127.1,-109.4,,,19370,66425
 grt_8ch,2026-12-24,0929758,global route (GRT-0116),,,,,770,,19370,66425
+place_a,2026-12-24,pre-ce13e3f,detailed placement,106.5,,0,,,,18305,
+cts_a,2026-12-24,pre-ce13e3f,clock tree and repair (16902 hold cells),,,,,,,,
+grt_a,2026-12-24,pre-ce13e3f,global route (stopped at iteration 15),,,,,9916,,,
+cts_d,2026-12-24,pre-ce13e3f,clock tree and repair,-48.8,,-3380.4,-8.7,,,,
+cts_b,2026-12-24,pre-ce13e3f,clock tree and repair,-49.3,,-2383.9,9.0,,,,
+grt_b,2026-12-24,pre-ce13e3f,global route (stopped at iteration 20),,,,,78,,,
+cts_e,2026-12-24,pre-ce13e3f,clock tree and repair (gates cloned),-0.1,,-0.1,6.7,,,,
+cts_f,2026-12-24,ce13e3f,clock tree and repair,17.0,,0,7.9,,,,
