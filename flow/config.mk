@@ -79,6 +79,11 @@ export MAX_ROUTING_LAYER = M7
 # and mirror macros, where M6 is the only horizontal layer (run grt_b); the
 # detailed router is left to clear them
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# After global routing the stage's repair_design took 21 minutes, and each
+# incremental reroute that follows a repair ran over 20 minutes on the
+# congested route (run grt_c). Repair is left to the tree stage and to the
+# ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
