@@ -85,6 +85,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+# antennas are repaired after detailed routing; ASAP7 has no diode cell, and
+# the repair after global routing left no routes for the parasitics estimate
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

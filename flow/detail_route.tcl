@@ -1,0 +1,3 @@
+# the antenna repair after detailed routing reroutes through the global
+# router, which then meets the overflow that global routing left
+grt::set_allow_congestion 1
