@@ -15,3 +15,7 @@ cts_b,2026-12-24,pre-ce13e3f,clock tree and repair,-49.3,,-2383.9,9.0,,,,
 grt_b,2026-12-24,pre-ce13e3f,global route (stopped at iteration 20),,,,,78,,,
 cts_e,2026-12-24,pre-ce13e3f,clock tree and repair (gates cloned),-0.1,,-0.1,6.7,,,,
 cts_f,2026-12-24,ce13e3f,clock tree and repair,17.0,,0,7.9,,,,
+grt_c,2026-12-24,6ae40f0,global route stage (stopped in repair),,,,,69,,,
+grt_c,2026-12-25,fa5f5fd,global route stage (GRT-0116),,,,,69,,,
+grt_c,2026-12-25,09d6642,global route stage (EST-0005),,,,,69,,,
+grt_e,2026-12-25,2a61746,global route,,,,,69,,19032,

@@ -1,0 +1,53 @@
+Global and detailed route on the ctsf tree
+==========================================
+
+The tree database of run ctsf (6,930 HB1xp67 hold cells, setup +17.0 ps and
+hold +7.9 ps on placement parasitics) was routed on the wider pair channel.
+Three attempts were needed to get through the global route stage.
+
+Global route
+------------
+
+Each attempt ran 30 congestion iterations, in 26 to 28 minutes, and ended
+with the same overflow::
+
+   M2   602958   251329   41.68%   1 / 0 /  6
+   M4   649621   289670   44.59%   1 / 0 / 10
+   M6   563030   126756   22.51%   1 / 0 / 53
+   Total                 36.56%   3 / 0 / 69
+
+All of it lies in single gcells over the west line buffer and mirror
+macros, where M6 is the only horizontal layer. The flow passes
+``-allow_congestion`` and leaves the 69 tracks to the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what stopped it
+     - fix
+   * - grt_c, first
+     - the stage's repair_design took 1,255 s and the incremental reroute after it ran over 20 minutes; stopped by hand
+     - repair after global routing skipped (SKIP_INCREMENTAL_REPAIR); timing was met after the tree
+   * - grt_c, second
+     - the incremental reroute around power recovery is called without ``-allow_congestion``: ``[ERROR GRT-0116]``
+     - every global_route call of the stage gets the flag (flow/global_route.tcl)
+   * - grt_c, third
+     - after the antenna repair (no diode cell on ASAP7, 0 violations) ``[ERROR EST-0005] Run global_route before estimating parasitics``
+     - the stage's empty incremental reroutes and its antenna repair are skipped; antennas are repaired after detailed routing, with congestion allowed there too
+   * - grt_e
+     - passed, 5_1_grt.odb written, design area 19,032 um2 (58%)
+     -
+
+Detailed route
+--------------
+
+Detailed routing started at 03:02 on 14 threads. The first pass left
+15,596 violations after 13 minutes, and the second began at 24,104 at its
+first tenth. The run was still in progress when this record was written.
+
+Not run yet: the end of detailed routing, fill, the final report and GDS,
+the target check, the scan shift simulation on the final netlist and the
+whole ``signoff run``. ``make signoff`` from a clean checkout was started
+three times and stopped each time by the global route fixes above, so its
+wall time is not yet recorded.
