@@ -17,62 +17,73 @@ integration notes, design review).
 ![Placed layout](runs/selayar_pme_layout.png)
 
 The picture is the globally routed database of run grt_8ch (commit
-0929758): the macro field in the south, the tag and descriptor SRAMs with the two
-bitmap register files in the south-west, the line buffer and mirror pairs
-in the south-east, and the bus stage columns at one and two thirds of the
-width.
+0929758), on the earlier floorplan with a 20 um pair channel: the macro
+field in the south, the tag and descriptor SRAMs with the two bitmap
+register files in the south-west, the line buffer and mirror pairs in the
+south-east, and the bus stage columns at one and two thirds of the width.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, protocol models,
-constraints and flow through placement are complete at full size, and the
-flow has reached the clock tree and global routing. Global routing ends
-with overflow and the clk_core tree is out of its window, so detailed
-routing, GDS and a full sign-off run are not done yet, and every layout,
-timing and deck check stands open in signoff/pending.
+The design is not signed off. The RTL is frozen, the testbench reaches
+100% of lines and branches, and the full-size level has been through the
+clock tree and global routing on the current floorplan. Detailed routing
+of run route_e was in progress at this commit, so GDS, the final netlist,
+the whole `signoff run` and the project's scripts on the final netlist are
+still to come; every layout, timing and deck check stands open in
+signoff/pending.
+
+RTL freeze: the RTL is frozen as of this commit. It last changed in commit
+46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8) | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | bench workload, 46d5bf2 |
-| setup, clk_core, SS | 0 ps | +93.8 ps at placement, ideal clocks | place_8ch, 5110343 |
-| setup, clk_xbar, SS | 0 ps | +186.1 ps at placement, ideal clocks | place_8ch, 5110343 |
-| setup after the tree, SS | 0 ps | clk_core -46.3 ps, clk_xbar +133.5 ps | cts_8ch, 0929758 |
-| hold after the tree, FF | 0 ps | -109.4 ps (repair stopped at its buffer limit) | cts_8ch, 0929758 |
-| global route overflow | 0 | 770 tracks, in the line buffer channel | grt_8ch, 0929758 |
-| starting utilization | 52% | 52.1% | place_8ch, 5110343 |
-| outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | place_8ch, 5110343 |
-| scan chains | 24, lengths within 5% | 24 of 523 to 524 flops, one lockup latch | place_8ch, 5110343 |
-| SLVT share | at most 32% of cells | 9.2% at placement | place_8ch, 5110343 |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 277.6 to 536.5 ps, clk_xbar 238.2 to 292.0 ps (placement parasitics) | cts_8ch, 0929758 |
-| skew | at most 80 ps a domain | clk_core 258.9 ps, clk_xbar 53.8 ps | cts_8ch, 0929758 |
-| port registers | within 30 ps of the domain mean | worst 77.5 ps (response registers) | cts_8ch, 0929758 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, e0ffcd0 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, e0ffcd0 |
+| setup, SS | 0 ps | clk_core +106.5 ps at placement (place_a); +17.0 ps after the tree, placement parasitics (cts_f) | place_a, cts_f, ce13e3f |
+| hold, SS and FF | 0 ps | +7.9 ps after the tree with 6,930 HB1 hold cells, placement parasitics | cts_f, ce13e3f |
+| global route overflow | 0 | 69 tracks, over the west pair macros, left to the detailed router | grt_e, 2a61746 |
+| starting utilization | 52% | 52.1% (55.5% placed) | place_b, ce13e3f |
+| outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | place_b, ce13e3f |
+| scan chains | 24, lengths within 5% | 24 of 523 to 524 flops, one lockup latch | place_b, ce13e3f |
+| SLVT share | at most 32% of cells | 9.2% at placement (placed database of place_8ch) | place_8ch, 5110343 |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 276.6 to 448.3 ps, clk_xbar 283.5 to 356.7 ps, flow figures with 5% derates | cts_f, ce13e3f |
+| skew | at most 80 ps a domain | not measured by the target check on this tree | |
+| port registers | within 30 ps of the domain mean | not measured on this tree | |
 | static IR drop | at most 3% a rail | not measured (no routed grid) | |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff mutants, 9f99249 |
 
 Closed: specification and review table, both protocol models (`make
 model`), the clock controller testbench, the top-level testbench with its
-reference model (11 runs) with mutants over the bar, the four-state run from reset, the floorplan and the flow through detailed
-placement with timing met at SS before the tree.
+reference model (12 runs) with coverage and mutants over their bars, the
+four-state run from reset, the floorplan and the flow through detailed
+placement, and the clock tree with setup and hold met on placement
+parasitics.
 
 Open:
-- Global routing overflows by 770 tracks at the south end of the 20 um
-  channel between the line buffer macros, which carries the response pins
-  and register and both macros' data (runs/grt_8ch.rst). The channel and
-  the response pin spread must be widened.
-- The clk_core tree has 258.9 ps of skew and reaches 536 ps, against 80 ps
-  and 350 ps: the gated groups spread inside themselves and the register
-  files hang on a late leaf (runs/cts_8ch.rst). Hold repair stops at its
-  buffer limit while that skew stands.
-- Detailed routing, GDS, hand-off views and the full sign-off run.
+- Detailed routing, GDS, hand-off views, the whole `signoff run`, the scan
+  shift simulation and target check on the final netlist, power and IR
+  drop (runs/route_e.rst). The IR feed points are generated from the power
+  grid by scripts/power_sources.tcl.
+- `make signoff` from a clean checkout has no recorded wall time: it was
+  started three times and stopped each time by a fix to the global route
+  stage.
+- The clk_core tree reaches 448 ps against 350: the controller's gate and
+  multiplexer take about 110 ps, and the tree builder pads every branch to
+  its deepest gated group (runs/channel_and_tree.rst). The target check
+  has not been run on this tree.
+- Global routing leaves 69 tracks of overflow over the west pair macros,
+  and the stage's own repair and antenna repair are skipped
+  (runs/route_e.rst). No ECO stage exists yet for the last violations.
+- The response port register is placed in a band north of the mirror pair
+  rather than against its edge (doc/specification.rst, floorplan).
 - The egress share check of the backpressure run measures nothing (its
   window opens after the copies end); the channels run checks that rule
   instead.
 - The size rule sets COPY_CHANNELS to 8, the value nearest 50,000 cells
   (66,824 at 16). The workload therefore migrates 8 pages at a time, not
   the 16 that the exit criterion names (runs/first_synthesis.rst).
-- Coverage, gate-level simulation, equivalence and the four-state run on
-  the final netlist wait for the routed design.
 
 ## Tests
 
@@ -80,18 +91,24 @@ The landing checks run with
 
     make ci
 
-which `.ci/run` calls. It runs `signoff run` on lock, design, bench and
-mutants, the clock controller testbench, the flow through global
-placement (failing on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), the floorplan check
-on the placed database and once on a damaged copy, and `signoff run
---early` on the placed database. Its last line counts the steps passed and
-failed.
+which `.ci/run` calls. It runs `signoff run` on lock, design, bench,
+mutants and coverage, the clock controller testbench, the four-state run,
+the flow through global placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply), the floorplan check on the placed database and once on a damaged
+copy, and `signoff run --early` on the placed database. Its last line
+counts the steps passed and failed. On commit fa5f5fd it passed 7 of 7 in
+29 minutes on four threads, beside other runs.
 
-Other targets: `make model` runs both Murphi models (outside CI),
-`make place`, `make cts`, `make route`, `make final` run the flow into
-build/flow, `make handoff` writes the hand-off views, and `make signoff`
-runs the whole sign-off.
+`make signoff` builds the level from the sources to GDS, then runs the
+whole `signoff run` and the project's own scripts: the scan shift
+simulation through every chain of the final netlist
+(scripts/scan_shift_sim.py), the targets that `signoff` does not measure
+(scripts/check_targets.tcl) and the four-state run. Any failure fails the
+target. The level is flat, so there is no hierarchy timing script. Other
+targets: `make model` runs both Murphi models (outside CI), `make place`,
+`make cts`, `make route`, `make final` run the flow into build/flow, and
+`make handoff` writes the hand-off views.
 
 ## Tools
 
@@ -109,8 +126,8 @@ Debian's package of that name.
 | tb/ | top-level testbench and reference model, clock controller testbench |
 | model/ | Murphi models of the messages and of the request pipeline |
 | constraints/ | SDC for func, shift and capture, and the flow SDC |
-| flow/ | ORFS configuration and hooks: floorplan, pins, power grid, scan, clock tree |
-| scripts/ | CI driver, scan shift simulation, floorplan and target checks |
+| flow/ | ORFS configuration and hooks: floorplan, pins, fixed cells, power grid, scan, clock tree, routing |
+| scripts/ | CI driver, scan shift simulation, floorplan and target checks, IR feed points |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | doc/ | specification, interface, integration notes, design review |
