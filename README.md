@@ -14,13 +14,14 @@ eight SRAM macros, built with OpenROAD-flow-scripts and the project's own
 Tcl hooks. The specification is in doc/ (specification, interface,
 integration notes, design review).
 
-![Placed layout](runs/selayar_pme_layout.png)
+![Globally routed layout](runs/selayar_pme_layout.png)
 
-The picture is the globally routed database of run grt_8ch (commit
-0929758), on the earlier floorplan with a 20 um pair channel: the macro
-field in the south, the tag and descriptor SRAMs with the two bitmap
-register files in the south-west, the line buffer and mirror pairs in the
-south-east, and the bus stage columns at one and two thirds of the width.
+The picture is the globally routed database of run grt_e (commit 2a61746),
+drawn by flow/images.tcl at 652 pixels: the macro field in the south, the
+tag and descriptor SRAMs with the two bitmap register files in the
+south-west, the line buffer and mirror pairs around their 29.2 um channel
+in the south-east, the response register band just above the mirror pair,
+and the bus stage columns at one and two thirds of the width.
 
 ## Status
 
@@ -32,7 +33,7 @@ the whole `signoff run` and the project's scripts on the final netlist are
 still to come; every layout, timing and deck check stands open in
 signoff/pending.
 
-RTL freeze: the RTL is frozen as of this commit. It last changed in commit
+RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
 46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
 a reason from a report, a review or a failing test.
 
