@@ -2,7 +2,7 @@
 # a window, and the gui:: commands are not available there.
 read_db $::env(IMAGE_ODB)
 set stem $::env(IMAGE_STEM)
-set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400 }]
+set width 1400
 
 save_image -width $width \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \

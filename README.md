@@ -17,7 +17,7 @@ integration notes, design review).
 ![Globally routed layout](runs/selayar_pme_layout.png)
 
 The picture is the globally routed database of run grt_e (commit 2a61746),
-drawn by flow/images.tcl at 652 pixels: the macro field in the south, the
+drawn by flow/images.tcl and scaled to 652 pixels with ImageMagick: the macro field in the south, the
 tag and descriptor SRAMs with the two bitmap register files in the
 south-west, the line buffer and mirror pairs around their 29.2 um channel
 in the south-east, the response register band just above the mirror pair,
