@@ -42,12 +42,30 @@ macros, where M6 is the only horizontal layer. The flow passes
 Detailed route
 --------------
 
-Detailed routing started at 03:02 on 14 threads. The first pass left
-15,596 violations after 13 minutes, and the second began at 24,104 at its
-first tenth. The run was still in progress when this record was written.
+Detailed routing ran on 14 threads in 43 minutes (peak 31 GB). The first
+pass left 15,596 violations, the second 2,405 and the third 1,895; from
+the stubborn-tile passes on, 2 remained to the end::
 
-Not run yet: the end of detailed routing, fill, the final report and GDS,
-the target check, the scan shift simulation on the final netlist and the
-whole ``signoff run``. ``make signoff`` from a clean checkout was started
-three times and stopped each time by the global route fixes above, so its
-wall time is not yet recorded.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 831437 um.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 19032 um^2 58% utilization.
+
+Both are M4 spacing at the pin ``rdata[0]`` of each mirror macro, which
+stands on the edge that abuts the line buffer macro below it
+(y = 49.536 um)::
+
+   violation type: Metal Spacing
+     srcs: inst:u_copy.u_line_ram_hi.u_ram net:u_mirror.rdata_hi\[0\]
+     bbox = (130.4780, 49.5360) - (130.5140, 49.5840) on Layer M4
+
+The pairs are stacked with no gap, so the bottom pin of each mirror macro
+has no legal spacing to the line buffer macro's obstruction. The floorplan
+needs a gap between the two pairs; this is a floorplan fault, not one for
+the router.
+
+Not run yet at this record: fill, the final report and GDS, the target
+check, the scan shift simulation on the final netlist and the whole
+``signoff run``. ``make signoff`` from a clean checkout was started three
+times and stopped each time by the global route fixes above, so its wall
+time is not yet recorded.

@@ -20,3 +20,4 @@ grt_c,2026-12-25,fa5f5fd,global route stage (GRT-0116),,,,,69,,,
 grt_c,2026-12-25,09d6642,global route stage (EST-0005),,,,,69,,,
 grt_e,2026-12-25,2a61746,global route,,,,,69,,19032,
 place_b,2026-12-24,ce13e3f,detailed placement,,,,,,,,
+route_e,2026-12-25,2a61746,detailed route,,,,,,2,19032,
