@@ -27,11 +27,11 @@ and the bus stage columns at one and two thirds of the width.
 
 The design is not signed off. The RTL is frozen, the testbench reaches
 100% of lines and branches, and the full-size level has been through the
-clock tree and global routing on the current floorplan. Detailed routing
-of run route_e was in progress at this commit, so GDS, the final netlist,
-the whole `signoff run` and the project's scripts on the final netlist are
-still to come; every layout, timing and deck check stands open in
-signoff/pending.
+clock tree, global and detailed routing on the current floorplan (run
+route_e, 2 DRC violations left). The final stage was running at this
+commit, so GDS, the final netlist, the whole `signoff run` and the
+project's scripts on the final netlist are still to come; every layout,
+timing and deck check stands open in signoff/pending.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
 46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
@@ -46,6 +46,7 @@ a reason from a report, a review or a failing test.
 | setup, SS | 0 ps | clk_core +106.5 ps at placement (place_a); +17.0 ps after the tree, placement parasitics (cts_f) | place_a, cts_f, ce13e3f |
 | hold, SS and FF | 0 ps | +7.9 ps after the tree with 6,930 HB1 hold cells, placement parasitics | cts_f, ce13e3f |
 | global route overflow | 0 | 69 tracks, over the west pair macros, left to the detailed router | grt_e, 2a61746 |
+| detailed route | no violations | 2 M4 spacing violations where each mirror macro abuts its line buffer macro, 0 antenna violations | route_e, 2a61746 |
 | starting utilization | 52% | 52.1% (55.5% placed) | place_b, ce13e3f |
 | outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | place_b, ce13e3f |
 | scan chains | 24, lengths within 5% | 24 of 523 to 524 flops, one lockup latch | place_b, ce13e3f |
@@ -63,9 +64,12 @@ placement, and the clock tree with setup and hold met on placement
 parasitics.
 
 Open:
-- Detailed routing, GDS, hand-off views, the whole `signoff run`, the scan
-  shift simulation and target check on the final netlist, power and IR
-  drop (runs/route_e.rst). The IR feed points are generated from the power
+- GDS, hand-off views, the whole `signoff run`, the scan shift simulation
+  and target check on the final netlist, power and IR drop
+  (runs/route_e.rst).
+- The mirror pair stands directly on the line buffer pair, and the bottom
+  pin of each mirror macro (rdata[0]) breaks M4 spacing to the macro below.
+  The floorplan needs a gap between the pairs. The IR feed points are generated from the power
   grid by scripts/power_sources.tcl.
 - `make signoff` from a clean checkout has no recorded wall time: it was
   started three times and stopped each time by a fix to the global route
