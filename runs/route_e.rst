@@ -1,5 +1,5 @@
-Global and detailed route on the ctsf tree
-==========================================
+Route and final stage on the ctsf tree
+======================================
 
 The tree database of run ctsf (6,930 HB1xp67 hold cells, setup +17.0 ps and
 hold +7.9 ps on placement parasitics) was routed on the wider pair channel.
@@ -64,8 +64,47 @@ has no legal spacing to the line buffer macro's obstruction. The floorplan
 needs a gap between the two pairs; this is a floorplan fault, not one for
 the router.
 
-Not run yet at this record: fill, the final report and GDS, the target
-check, the scan shift simulation on the final netlist and the whole
-``signoff run``. ``make signoff`` from a clean checkout was started three
-times and stopped each time by the global route fixes above, so its wall
-time is not yet recorded.
+Final stage
+-----------
+
+Fill, the final report and GDS followed in 8 minutes (6_final.gds written).
+The flow's final report, with its own extraction, reads::
+
+   finish__timing__setup__ws   -821.765
+   finish__timing__setup__tns  -19022.4
+   finish__timing__hold__ws    -133.297
+   finish__timing__hold__tns   -38723.9
+
+The worst setup path is a response input. Hold repair after the tree put an
+HB1xp67 delay cell at the pin, and after routing that cell drives the
+100 um wire up to the response register band::
+
+   rsp_in_data[196] (in)                      58.64   965.68
+   hold13900/Y (HB1xp67_ASAP7_75t_R)  73.88 fF 650.93  1616.61
+   input1119/A (BUFx2_ASAP7_75t_L)            335.57  1952.18
+   -821.77   slack (VIOLATED)
+
+The hold delay for those inputs belongs beside the register, not at the
+pin. No ECO has been run.
+
+The project's scripts on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift simulation
+     - 24 passed, 0 failed (532 bits through each chain of 523 to 524 flops)
+   * - target check, clk_core
+     - skew 212.2 ps (limit 80), insertion 250.5 to 462.8 ps, mean 313.6 (window 270 to 350): fail
+   * - target check, clk_xbar
+     - skew 35.6 ps: pass; insertion 263.1 to 298.7 ps: fail at the early end
+   * - target check, port registers
+     - worst +26.4 ps from the domain mean over 1,444 registers (limit 30): pass
+   * - target check, SLVT share and chains
+     - 9.6% of 62,921 cells; 24 chains of 523 to 524 flops: pass
+
+Not run: the whole ``signoff run`` on this database. ``make signoff`` from a
+clean checkout was started three times and stopped each time by the global
+route fixes above, so its wall time is not yet recorded.

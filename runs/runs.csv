@@ -21,3 +21,4 @@ grt_c,2026-12-25,09d6642,global route stage (EST-0005),,,,,69,,,
 grt_e,2026-12-25,2a61746,global route,,,,,69,,19032,
 place_b,2026-12-24,ce13e3f,detailed placement,,,,,,,,
 route_e,2026-12-25,2a61746,detailed route,,,,,,2,19032,
+final_e,2026-12-25,2a61746,final report and GDS,-821.8,,-19022.4,-133.3,,2,19032,62921

@@ -27,11 +27,12 @@ and the bus stage columns at one and two thirds of the width.
 
 The design is not signed off. The RTL is frozen, the testbench reaches
 100% of lines and branches, and the full-size level has been through the
-clock tree, global and detailed routing on the current floorplan (run
-route_e, 2 DRC violations left). The final stage was running at this
-commit, so GDS, the final netlist, the whole `signoff run` and the
-project's scripts on the final netlist are still to come; every layout,
-timing and deck check stands open in signoff/pending.
+whole flow to GDS on the current floorplan (run route_e, 2 DRC violations
+left). The scan shift simulation and the target check have run on its
+final database. The whole `signoff run` on it has not run yet, so every
+layout, timing and deck check stands open in signoff/pending. The flow's
+own final report reads setup -821.8 ps and hold -133.3 ps, caused by hold
+delay cells placed at the response input pins (runs/route_e.rst).
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
 46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
@@ -43,18 +44,18 @@ a reason from a report, a review or a failing test.
 | copy rate | at most 4.0 cycles a line | 3.829 | bench workload, 46d5bf2 |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, e0ffcd0 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, e0ffcd0 |
-| setup, SS | 0 ps | clk_core +106.5 ps at placement (place_a); +17.0 ps after the tree, placement parasitics (cts_f) | place_a, cts_f, ce13e3f |
-| hold, SS and FF | 0 ps | +7.9 ps after the tree with 6,930 HB1 hold cells, placement parasitics | cts_f, ce13e3f |
+| setup, SS | 0 ps | +106.5 ps at placement (place_a); +17.0 ps after the tree on placement parasitics (cts_f); -821.8 ps in the flow's final report (route_e) | place_a, cts_f, route_e, 2a61746 |
+| hold, SS and FF | 0 ps | +7.9 ps after the tree with 6,930 HB1 hold cells (cts_f); -133.3 ps in the flow's final report (route_e) | cts_f, route_e, 2a61746 |
 | global route overflow | 0 | 69 tracks, over the west pair macros, left to the detailed router | grt_e, 2a61746 |
 | detailed route | no violations | 2 M4 spacing violations where each mirror macro abuts its line buffer macro, 0 antenna violations | route_e, 2a61746 |
 | starting utilization | 52% | 52.1% (55.5% placed) | place_b, ce13e3f |
 | outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | place_b, ce13e3f |
-| scan chains | 24, lengths within 5% | 24 of 523 to 524 flops, one lockup latch | place_b, ce13e3f |
-| SLVT share | at most 32% of cells | 9.2% at placement (placed database of place_8ch) | place_8ch, 5110343 |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 276.6 to 448.3 ps, clk_xbar 283.5 to 356.7 ps, flow figures with 5% derates | cts_f, ce13e3f |
-| skew | at most 80 ps a domain | not measured by the target check on this tree | |
-| port registers | within 30 ps of the domain mean | not measured on this tree | |
-| static IR drop | at most 3% a rail | not measured (no routed grid) | |
+| scan chains | 24, lengths within 5%, shift through each | 24 of 523 to 524 flops, one lockup latch; all 24 shift on the final netlist | route_e, 2a61746 |
+| SLVT share | at most 32% of cells | 9.6% (6,035 of 62,921 cells) | route_e, 2a61746 |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 250.5 to 462.8 ps, clk_xbar 263.1 to 298.7 ps | route_e, 2a61746 |
+| skew | at most 80 ps a domain | clk_core 212.2 ps, clk_xbar 35.6 ps | route_e, 2a61746 |
+| port registers | within 30 ps of the domain mean | worst +26.4 ps over 1,444 registers | route_e, 2a61746 |
+| static IR drop | at most 3% a rail | not measured (the signoff run on the routed grid has not run) | |
 
 Closed: specification and review table, both protocol models (`make
 model`), the clock controller testbench, the top-level testbench with its
@@ -64,9 +65,11 @@ placement, and the clock tree with setup and hold met on placement
 parasitics.
 
 Open:
-- GDS, hand-off views, the whole `signoff run`, the scan shift simulation
-  and target check on the final netlist, power and IR drop
-  (runs/route_e.rst).
+- The whole `signoff run` on the final database of route_e, with power
+  and IR drop, and the hand-off views (runs/route_e.rst).
+- Setup and hold after routing: the hold cells for the response inputs
+  stand at the pins and drive the 100 um wire to the response register
+  band. No ECO stage exists yet for the last violations.
 - The mirror pair stands directly on the line buffer pair, and the bottom
   pin of each mirror macro (rdata[0]) breaks M4 spacing to the macro below.
   The floorplan needs a gap between the pairs. The IR feed points are generated from the power
@@ -74,13 +77,14 @@ Open:
 - `make signoff` from a clean checkout has no recorded wall time: it was
   started three times and stopped each time by a fix to the global route
   stage.
-- The clk_core tree reaches 448 ps against 350: the controller's gate and
-  multiplexer take about 110 ps, and the tree builder pads every branch to
-  its deepest gated group (runs/channel_and_tree.rst). The target check
-  has not been run on this tree.
+- The clk_core tree spreads from 250.5 to 462.8 ps (skew 212.2 ps)
+  against a 270 to 350 ps window: the controller's gate and multiplexer
+  take about 110 ps, and the tree builder pads every branch to its deepest
+  gated group (runs/channel_and_tree.rst). The clk_xbar tree starts at
+  263.1 ps, 7 ps early.
 - Global routing leaves 69 tracks of overflow over the west pair macros,
   and the stage's own repair and antenna repair are skipped
-  (runs/route_e.rst). No ECO stage exists yet for the last violations.
+  (runs/route_e.rst).
 - The response port register is placed in a band north of the mirror pair
   rather than against its edge (doc/specification.rst, floorplan).
 - The egress share check of the backpressure run measures nothing (its
