@@ -174,7 +174,7 @@ enable of the two-entry egress queue.
      - 24
      - clk_scan
      - north
-     - scan chain outputs, low in the RTL before scan insertion
+     - scan chain outputs, low while ``test_mode`` is low (tied low in the RTL, gated with ``test_mode`` after scan insertion)
    * - ``engine_id``
      - in
      - 2

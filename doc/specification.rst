@@ -750,6 +750,10 @@ stage of a synchronizer. The unscanned flops are the controllers' registers,
 including their synchronizers, and the reset synchronizers' flops, which
 have an asynchronous reset.
 
+The stitch puts an AND2 with ``test_mode`` before each ``test_scan_out``
+buffer, so the scan outputs stay low outside test mode in the final
+netlist as in the RTL.
+
 Floorplan
 ---------
 
@@ -804,7 +808,11 @@ buffers.
 
 The west and east groups fill the 161.7 um core width with no channel
 between them, the descriptor SRAM backing onto the line buffer pair. The
-two east pairs stack to 93.6 um of the 100 um field.
+mirror pair stands two row halos and one row (4.27 um) above the line
+buffer pair, so the two east pairs stack to 97.9 um of the 100 um field.
+Stacked edge on edge, the lowest pin of each mirror macro met the highest
+pin of the line buffer macro below it, and detailed routing left an M4
+spacing violation at each.
 
 The bus pins sit at the top of the west and east edges, bit i at the same
 height on both edges. Bus stage 1 is placed by script in a column at one
@@ -952,6 +960,13 @@ the controller to reach that window. The clk_core tree reaches sinks about
 290 um from its root, and its trunk is planned first and checked against 350
 ps at the first tree build. Port registers lie within 30 ps of their
 domain's mean arrival, because the port budgets count from that mean.
+
+Each SRAM clock pin has a clock buffer of its own in the channel beside the
+pin, and after the tree is built that buffer is joined to the tree net that
+clocks the pin nearest 60 ps ahead of the middle of the register arrivals,
+so that the macro inputs' hold comes from skew. Hung on a tree net without
+a buffer, the pin's 25 fF sat at the end of a long branch, and after routing
+its clock came about 200 ps later than planned.
 
 Port budgets
 ~~~~~~~~~~~~

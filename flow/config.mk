@@ -89,6 +89,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 # the repair after global routing left no routes for the parasitics estimate
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
+export ECO_TCL              = $(PROJECT_DIR)/flow/eco.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

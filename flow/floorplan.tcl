@@ -62,10 +62,17 @@ set pair_channel [expr { $core_x1 - $core_x0 - $tag_width - $lookup_channel - $d
 set east_x1 $core_x1
 set east_x0 [expr { $east_x1 - 2 * $ram_width - $pair_channel }]
 
+# The mirror pair stands two row halos and one row above the line buffer
+# pair. Stacked edge on edge, the lowest pin of each mirror macro met the
+# highest pin of the line buffer macro below it, and detailed routing left
+# an M4 spacing violation at both (run route_e).
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pair_gap [expr { 2 * $::env(MACRO_ROWS_HALO_Y) + $row_height }]
+set mirror_y0 [expr { $core_y0 + $ram_height + $pair_gap }]
 place_at $line_hi [expr { $east_x1 - $ram_width }] $core_y0 R0
 place_at $line_lo $east_x0 $core_y0 MY
-place_at $mirror_hi [expr { $east_x1 - $ram_width }] [expr { $core_y0 + $ram_height }] R0
-place_at $mirror_lo $east_x0 [expr { $core_y0 + $ram_height }] MY
+place_at $mirror_hi [expr { $east_x1 - $ram_width }] $mirror_y0 R0
+place_at $mirror_lo $east_x0 $mirror_y0 MY
 
 # west field: tag and descriptor facing the lookup channel, bitmap pair on the tag
 # the descriptor stands 20 um from the tag. Where that would leave a gap
@@ -84,7 +91,6 @@ lassign [macro_box $desc_ram] desc_x0 - desc_x1 desc_y1
 # the register files stand two row halos and one row above the tag. Where a
 # row meets the keep-outs of two macros of different width, the row cutter
 # keeps the narrower one, and the row would enter the tag's keep-out.
-set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set bitmap_width [ord::dbu_to_microns [[$bitmap_ram0 getMaster] getWidth]]
 set bitmap_y0 [expr { $tag_y1 + 2 * $::env(MACRO_ROWS_HALO_Y) + $row_height }]
 place_at $bitmap_ram0 $core_x0 $bitmap_y0 MY
@@ -110,6 +116,7 @@ dict for {name width} $channels {
   }
 }
 
-set macro_field_top [expr { max($desc_y1, $bitmap_y1, $core_y0 + 2 * $ram_height) }]
+lassign [macro_box $mirror_hi] - - - mirror_y1
+set macro_field_top [expr { max($desc_y1, $bitmap_y1, $mirror_y1) }]
 puts [format "macro field top at %.2f um, core %.2f x %.2f um" $macro_field_top \
   [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }]]

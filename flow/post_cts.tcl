@@ -4,7 +4,8 @@ proc tree_buffers { net } {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+         && ![regexp {^clkbuf_macro_} [$inst getName]] } {
       lappend found $inst
     }
   }
@@ -82,14 +83,22 @@ proc pin_arrival { pin_name { update 1 } } {
 }
 
 # sram clock pins
-# Each pin is tried on the nearest tree nets, at every level of the tree,
-# and stays on the one that clocks it nearest a target 60 ps ahead of the
-# middle of its tree's register arrivals. Every fakeram input needs 50 ps
-# of hold, and an early macro clock gives it from the skew instead of from
-# three or four hold buffers an input in the pin channels, which overflowed
-# global routing. Joined to the nearest leaf, the tag macro came 150 ps
-# before the register files (run cts_8ch).
+# Each pin gets a clock buffer of its own, placed 2 um out from the pin in
+# the channel. The buffer's input is tried on the nearest tree nets, at
+# every level of the tree, and stays on the one that clocks the pin nearest
+# a target 60 ps ahead of the middle of its tree's register arrivals. Every
+# fakeram input needs 50 ps of hold, and an early macro clock gives it from
+# the skew instead of from three or four hold buffers an input in the pin
+# channels, which overflowed global routing. Joined to the nearest leaf, the
+# tag macro came 150 ps before the register files (run cts_8ch).
+# Hung on the tree net without a buffer, the 25 fF pin sat at the end of a
+# 72 um branch, and after routing the line buffer macro's clock came 204 ps
+# later than on placement parasitics and broke the hold of its inputs by
+# 133 ps (run route_e). The buffer leaves only its own input on the branch.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_clock_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set macro_clock_count 0
 set_case_analysis 0 [get_ports test_scan_enable]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -116,10 +125,30 @@ foreach inst [$block getInsts] {
     set middle [lindex $times [expr { [llength $times] / 2 }]]
     set target [expr { $middle - 60.0 }]
 
-    # rank the nets by their driver's arrival plus about 0.3 ps a micron of
-    # wire to the pin, and time the best few on the pin itself; a long branch
-    # off the trunk costs 1 ps a 10 um in the choice
+    # the pin's buffer, on the channel side of the pin edge
     lassign [$iterm getAvgXY] - pin_x pin_y
+    set macro_box [$inst getBBox]
+    set macro_buffer [odb::dbInst_create $block $macro_clock_cell clkbuf_macro_$macro_clock_count]
+    set stub [odb::dbNet_create $block clknet_macro_$macro_clock_count]
+    incr macro_clock_count
+    $stub setSigType CLOCK
+    [$macro_buffer findITerm Y] connect $stub
+    $iterm connect $stub
+    set buffer_width [$macro_clock_cell getWidth]
+    if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+      set buffer_x [expr { [$macro_box xMin] - 2 * $dbu - $buffer_width }]
+    } else {
+      set buffer_x [expr { [$macro_box xMax] + 2 * $dbu }]
+    }
+    $macro_buffer setLocation $buffer_x [expr { $pin_y - [$macro_clock_cell getHeight] / 2 }]
+    $macro_buffer setPlacementStatus PLACED
+    set buffer_input [$macro_buffer findITerm A]
+    set pin_x [expr { $buffer_x + $buffer_width / 2 }]
+
+    # rank the nets by their driver's arrival plus about 0.3 ps a micron of
+    # wire and 15 ps of buffer to the pin, and time the best few on the pin
+    # itself; a long branch off the trunk costs 3 ps a 10 um in the choice,
+    # since route_e's routed branches ran far slower than their estimate
     set candidates {}
     sta::worst_slack_cmd max
     foreach entry $nets {
@@ -130,8 +159,8 @@ foreach inst [$block getInsts] {
       if { $driver == "" } {
         continue
       }
-      set guess [expr { $driver + 0.3 * [ord::dbu_to_microns $distance] }]
-      set score [expr { abs($guess - $target) + 0.1 * [ord::dbu_to_microns $distance] }]
+      set guess [expr { $driver + 15.0 + 0.3 * [ord::dbu_to_microns $distance] }]
+      set score [expr { abs($guess - $target) + 0.3 * [ord::dbu_to_microns $distance] }]
       lappend candidates [list $score $distance $net]
     }
     set candidates [lsort -real -index 0 $candidates]
@@ -140,17 +169,18 @@ foreach inst [$block getInsts] {
     set tried 0
     foreach candidate $candidates {
       lassign $candidate - distance net
-      if { $tried >= 10 } {
+      if { $tried >= 4 } {
         break
       }
-      $iterm connect $net
+      $buffer_input connect $net
+      estimate_parasitics -placement
       set arrival [pin_arrival $pin_name]
-      $iterm disconnect
+      $buffer_input disconnect
       incr tried
       if { $arrival == "" } {
         continue
       }
-      set offset [expr { abs($arrival - $target) + 0.1 * [ord::dbu_to_microns $distance] }]
+      set offset [expr { abs($arrival - $target) + 0.3 * [ord::dbu_to_microns $distance] }]
       if { $best == "" || $offset < $best } {
         set best $offset
         set chosen $net
@@ -161,8 +191,8 @@ foreach inst [$block getInsts] {
     if { $best == "" } {
       utl::error FLW 932 "no tree net clocks $pin_name"
     }
-    $iterm connect $chosen
-    puts [format "post_cts: %s on %s, %.1f um from its buffer, %.1f ps against a target of %.1f ps (%d nets tried)" \
+    $buffer_input connect $chosen
+    puts [format "post_cts: %s by [$macro_buffer getName] on %s, %.1f um from its driver, %.1f ps against a target of %.1f ps (%d nets tried)" \
       $pin_name [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival $target $tried]
   }
 }
@@ -280,6 +310,63 @@ unset_dont_use [get_lib_cells */HB1xp67_*]
 if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
   puts "post_cts: hold repair stopped: $message"
 }
+
+# hold cells of the input ports
+# Hold repair puts its cells at the driver of the net, which for an input
+# is the pin. A response input then ran from an HB1xp67 at the south edge
+# over 100 um of wire to its register north of the mirror pair, and missed
+# setup by 838 ps after routing (run route_e). The cells of each input's
+# chain are moved beside the cell that the chain feeds, so that the pin's
+# driver takes the long wire and the hold delay sits by the register.
+proc hold_cells_after { net } {
+  set chain {}
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![regexp {^hold\d+$} [$inst getName]] } {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst getFirstOutput] getNet]
+  }
+  return [list $chain $net]
+}
+set moved_chains 0
+set moved_cells 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  lassign [hold_cells_after [$bterm getNet]] chain end_net
+  if { ![llength $chain] } {
+    continue
+  }
+  set load ""
+  foreach iterm [$end_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set load [$iterm getInst]
+      break
+    }
+  }
+  if { $load == "" } {
+    continue
+  }
+  lassign [$load getLocation] load_x load_y
+  foreach inst $chain {
+    $inst setLocation $load_x $load_y
+    incr moved_cells
+  }
+  incr moved_chains
+}
+puts "post_cts: $moved_cells hold cells of $moved_chains input ports moved beside the cell they feed"
 detailed_placement
 check_placement -verbose
 

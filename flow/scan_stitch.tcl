@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
+set test_mode_port [$block findBTerm test_mode]
+if {$test_mode_port eq "NULL" || [$test_mode_port getNet] eq "NULL"} {
+  error "scan_stitch: the port test_mode has no net"
+}
+set test_mode_net [$test_mode_port getNet]
 
 proc scan_single_input {inst} {
   set inputs {}
@@ -387,6 +392,23 @@ foreach chain $plan chain_index [lsort -integer [dict keys $port_of]] {
     $buffer setLocation {*}[$previous_inst getLocation]
     $buffer setPlacementStatus PLACED
   }
+
+  # scan output gate
+  # The interface holds test_scan_out low outside test mode. Without a gate
+  # the last flop of each chain showed its functional value on the port, and
+  # the workload failed on the final netlist at its first cycle (signoff
+  # power run on route_e). An AND2 with test_mode stands before the output
+  # buffer.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$port"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+  set buffer_input [$buffer findITerm A]
+  $buffer_input disconnect
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated_net
+  $buffer_input connect $gated_net
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
   lappend record [list $port $length $length $chain_lockups \
     [join [lsort -unique [lmap segment $chain {lindex $segment 0}]] ,]]
 }

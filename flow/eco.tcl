@@ -1,0 +1,130 @@
+# Timing ECO on the globally routed database.
+# Sourced by the detailed routing stage after it has read 5_1_grt.odb
+# (flow/detail_route.tcl), so that the changes are in the routed database
+# and the stage runs again only when 5_1_grt.odb or this file changes.
+#
+# The tree stage repairs hold on placement parasitics. After routing, the
+# clock arrivals and the short data paths move, and hold misses of up to
+# 53 ps at SS came back in the response unit (signoff run on route_e). On
+# the global routes' parasitics, each endpoint that misses hold at either
+# corner gets HB1xp67 delay cells in front of its pin, as many as its hold
+# needs and as its setup slack allows. The new cells are legalized and
+# their nets routed incrementally before detailed routing.
+#
+# The ECO was first written for the detailed-routed database. On route_e's
+# routed database, detailed_route after one inserted cell ran track
+# assignment over all 550,000 wires again, a full reroute of 40 minutes or
+# more, so the ECO stands before detailed routing instead.
+
+set eco_cell HB1xp67_ASAP7_75t_R
+# delay of one HB1xp67 with a short wire, in ps, at the fast and the slow
+# corner: the low end of what the tree stage's cells show, so that the
+# count errs on the side of one cell more
+set cell_delay [dict create fast 11.0 slow 22.0]
+# setup cost of one cell at the slow corner, in ps, with derate
+set setup_cost 30.0
+set hold_margin 5.0
+set setup_margin 10.0
+
+proc worst_slack { corner min_max } {
+  set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
+  if { ![llength $paths] } {
+    error "eco: no $min_max path at the $corner corner"
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [expr { [$path slack] * 1e12 }]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_report { label } {
+  foreach corner {slow fast} {
+    puts [format "eco: %s, %s corner: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  report_tns -max
+  report_tns -min
+}
+
+# hold misses by endpoint pin: the worst slack over both corners, and the
+# corner that gives it
+proc hold_misses { } {
+  global hold_margin
+  set misses [dict create]
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [expr { $hold_margin * 1e-12 }]] {
+      set pin [get_full_name [$path pin]]
+      set slack [expr { [$path slack] * 1e12 }]
+      if { ![dict exists $misses $pin] || [lindex [dict get $misses $pin] 0] > $slack } {
+        dict set misses $pin [list $slack $corner]
+      }
+    }
+  }
+  return $misses
+}
+
+# worst setup slack through a pin at the slow corner, in ps
+proc setup_slack { pin } {
+  set paths [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+  if { ![llength $paths] } {
+    return 1e6
+  }
+  return [expr { [[lindex $paths 0] slack] * 1e12 }]
+}
+
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells */$eco_cell]
+estimate_parasitics -global_routing
+eco_report "global routes"
+
+set grt_command [expr { [info commands ::global_route_stock] ne "" ? "::global_route_stock" : "::global_route" }]
+$grt_command -start_incremental
+set block [ord::get_db_block]
+set eco_master [[ord::get_db] findMaster $eco_cell]
+set inserted 0
+set short_of_setup 0
+set eco_index 0
+dict for {pin entry} [hold_misses] {
+  lassign $entry slack corner
+  set needed [expr { int(ceil(($hold_margin - $slack) / [dict get $cell_delay $corner])) }]
+  set room [expr { int(floor(([setup_slack $pin] - $setup_margin) / $setup_cost)) }]
+  set count [expr { min($needed, max($room, 0)) }]
+  if { $count < $needed } {
+    incr short_of_setup
+    puts [format "eco: %s misses hold by %.1f ps (%s); setup leaves room for %d of %d cells" \
+      $pin [expr { -$slack }] $corner $count $needed]
+  }
+  # the cells go in by odb, since insert_buffer's own legalizer has no
+  # placement grid in this stage and stopped on a division by zero
+  set load [sta::sta_to_db_pin [get_pins -quiet $pin]]
+  if { $load == "" || $load == "NULL" } {
+    puts "eco: $pin is not a cell pin and gets no hold cell"
+    continue
+  }
+  lassign [$load getAvgXY] - x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set net [$load getNet]
+    set cell [odb::dbInst_create $block $eco_master eco_hold_$eco_index]
+    set cell_net [odb::dbNet_create $block eco_hold_net_$eco_index]
+    $load disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $cell_net
+    $load connect $cell_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr eco_index
+    incr inserted
+  }
+}
+puts "eco: $inserted hold cells inserted; $short_of_setup endpoints short of setup room"
+
+detailed_placement
+check_placement -verbose
+$grt_command -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+eco_report "after the ECO"
