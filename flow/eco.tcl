@@ -3,13 +3,15 @@
 # (flow/detail_route.tcl), so that the changes are in the routed database
 # and the stage runs again only when 5_1_grt.odb or this file changes.
 #
-# The tree stage repairs hold on placement parasitics. After routing, the
-# clock arrivals and the short data paths move, and hold misses of up to
-# 53 ps at SS came back in the response unit (signoff run on route_e). On
-# the global routes' parasitics, each endpoint that misses hold at either
-# corner gets HB1xp67 delay cells in front of its pin, as many as its hold
-# needs and as its setup slack allows. The new cells are legalized and
-# their nets routed incrementally before detailed routing.
+# The tree stage repairs slew, capacitance and hold on placement
+# parasitics. After routing, the wires over the macro field, the clock
+# arrivals and the short data paths move: 712 pins missed their slew limit
+# and hold missed by up to 53 ps at SS (signoff run on route_e). On the
+# global routes' parasitics the ECO first repairs slew and capacitance,
+# then gives each endpoint that misses hold at either corner HB1xp67 delay
+# cells in front of its pin, as many as its hold needs and as its setup
+# slack allows. The new cells are legalized and their nets routed
+# incrementally before detailed routing.
 #
 # The ECO was first written for the detailed-routed database. On route_e's
 # routed database, detailed_route after one inserted cell ran track
@@ -21,8 +23,10 @@ set eco_cell HB1xp67_ASAP7_75t_R
 # corner: the low end of what the tree stage's cells show, so that the
 # count errs on the side of one cell more
 set cell_delay [dict create fast 11.0 slow 22.0]
-# setup cost of one cell at the slow corner, in ps, with derate
-set setup_cost 30.0
+# setup cost of one cell at the slow corner, in ps, with derate and the
+# wire that legalization adds; at 30 ps the ECO on route_e's global routes
+# took setup from -93.1 ps to -172.4 ps
+set setup_cost 40.0
 set hold_margin 5.0
 set setup_margin 10.0
 
@@ -78,12 +82,26 @@ proc setup_slack { pin } {
 }
 
 set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells */$eco_cell]
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 eco_report "global routes"
 
 set grt_command [expr { [info commands ::global_route_stock] ne "" ? "::global_route_stock" : "::global_route" }]
 $grt_command -start_incremental
+
+# slew and capacitance on the global routes
+# The tree stage repairs them on placement parasitics. Wires that cross
+# the macro field on M5 to M7 came out several times longer than their
+# estimate, and 712 pins missed their slew limit at SS after routing
+# (signoff run on route_e): one BUFx2 drove 74 fF over the mirror pair.
+set start [clock seconds]
+repair_design_helper
+puts "eco: slew and capacitance repair took [expr { [clock seconds] - $start }] s"
+estimate_parasitics -global_routing
+eco_report "after the slew and capacitance repair"
+
+# the platform bars the delay cells; the hold cells of this ECO are HB1xp67
+unset_dont_use [get_lib_cells */$eco_cell]
 set block [ord::get_db_block]
 set eco_master [[ord::get_db] findMaster $eco_cell]
 set inserted 0

@@ -199,6 +199,11 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports test_scan_enable]
 
 # controller registers back on the raw clock
+# Each controller's registers get one clock buffer of their own on the raw
+# clock net, placed at their centre, so that a built tree stands between
+# the clock port and every register; hung on the port's net directly, they
+# failed the sign-off's tree check (signoff run on route_e).
+set controller_registers [dict create]
 foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst clock_net_CLK]
   if { $property == "NULL" || [$inst isBlock] } {
@@ -206,8 +211,29 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm CLK]
   if { [$iterm getNet] == "NULL" } {
-    $iterm connect [$block findNet [$property getValue]]
+    dict lappend controller_registers [$property getValue] $iterm
   }
+}
+set controller_clock_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set controller_clock_count 0
+dict for {net_name iterms} $controller_registers {
+  set buffer [odb::dbInst_create $block $controller_clock_cell clkbuf_controller_$controller_clock_count]
+  set buffer_net [odb::dbNet_create $block clknet_controller_$controller_clock_count]
+  incr controller_clock_count
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $buffer_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm connect $buffer_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: [llength $iterms] controller registers on [$buffer getName] from $net_name"
 }
 
 set_propagated_clock [all_clocks]
@@ -311,62 +337,65 @@ if { [catch { repair_timing_helper -hold -max_buffer_percent 30 } message] } {
   puts "post_cts: hold repair stopped: $message"
 }
 
-# hold cells of the input ports
-# Hold repair puts its cells at the driver of the net, which for an input
-# is the pin. A response input then ran from an HB1xp67 at the south edge
-# over 100 um of wire to its register north of the mirror pair, and missed
-# setup by 838 ps after routing (run route_e). The cells of each input's
-# chain are moved beside the cell that the chain feeds, so that the pin's
-# driver takes the long wire and the hold delay sits by the register.
-proc hold_cells_after { net } {
-  set chain {}
-  while { 1 } {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    if { [llength $loads] != 1 } {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if { ![regexp {^hold\d+$} [$inst getName]] } {
-      break
-    }
-    lappend chain $inst
-    set net [[$inst getFirstOutput] getNet]
+# hold cells beside their loads
+# Hold repair puts its cells at the driver of the net. A response input then
+# ran from an HB1xp67 at the south edge over 100 um of wire to its register
+# north of the mirror pair, and missed setup by 838 ps after routing; 260
+# HB1xp67 cells drove wires over their slew limit (signoff run on route_e).
+# Each chain of hold cells that ends on a single load is moved beside that
+# load, so that the original driver takes the long wire and the hold delay
+# sits by the register.
+proc is_hold_cell { inst } {
+  return [regexp {^hold\d+$} [$inst getName]]
+}
+proc net_loads { net } {
+  set loads {}
+  if { $net == "NULL" } {
+    return $loads
   }
-  return [list $chain $net]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 set moved_chains 0
 set moved_cells 0
-foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" } {
+foreach inst [$block getInsts] {
+  if { ![is_hold_cell $inst] } {
     continue
   }
-  lassign [hold_cells_after [$bterm getNet]] chain end_net
-  if { ![llength $chain] } {
+  # a chain starts where the input net does not come from a hold cell that
+  # feeds only this one
+  set input_net [[$inst findITerm A] getNet]
+  set driver [$input_net getFirstOutput]
+  if { $driver != "NULL" && [is_hold_cell [$driver getInst]] && [llength [net_loads $input_net]] == 1 } {
     continue
   }
-  set load ""
-  foreach iterm [$end_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      set load [$iterm getInst]
+  set chain [list $inst]
+  set end_net [[$inst getFirstOutput] getNet]
+  while { 1 } {
+    set loads [net_loads $end_net]
+    if { [llength $loads] != 1 || ![is_hold_cell [[lindex $loads 0] getInst]] } {
       break
     }
+    set next [[lindex $loads 0] getInst]
+    lappend chain $next
+    set end_net [[$next getFirstOutput] getNet]
   }
-  if { $load == "" } {
+  set loads [net_loads $end_net]
+  if { [llength $loads] != 1 } {
     continue
   }
-  lassign [$load getLocation] load_x load_y
-  foreach inst $chain {
-    $inst setLocation $load_x $load_y
+  lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+  foreach cell $chain {
+    $cell setLocation $load_x $load_y
     incr moved_cells
   }
   incr moved_chains
 }
-puts "post_cts: $moved_cells hold cells of $moved_chains input ports moved beside the cell they feed"
+puts "post_cts: $moved_cells hold cells of $moved_chains chains moved beside the one cell that each chain feeds"
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,8 @@
-# clock wires are estimated on M5 (19 ohm/um), not at the platform's
-# 51 ohm/um
-set_wire_rc -clock -layer M5
+# clock wires are estimated at the platform's clock wire values (51 ohm/um,
+# from its correlation with routed designs). Estimated on M5 (19 ohm/um)
+# instead, the tree builder left long branches: after routing, one leaf
+# buffer's input wire took 175 ps and one register's clock pin had 182 ps
+# of slew at TT (signoff run on route_e).
 
 # sram clock pins
 # The tree builder gives the macros a tree of their own, balanced apart from
