@@ -1,7 +1,9 @@
 # Timing ECO on the globally routed database.
 # Sourced by the detailed routing stage after it has read 5_1_grt.odb
 # (flow/detail_route.tcl), so that the changes are in the routed database
-# and the stage runs again only when 5_1_grt.odb or this file changes.
+# and the stage runs again only when 5_1_grt.odb or this file changes. The
+# stage sources it inside a procedure, so its variables are local and its
+# procedures take theirs as arguments.
 #
 # The tree stage repairs slew, capacitance and hold on placement
 # parasitics. After routing, the wires over the macro field, the clock
@@ -56,8 +58,7 @@ proc eco_report { label } {
 
 # hold misses by endpoint pin: the worst slack over both corners, and the
 # corner that gives it
-proc hold_misses { } {
-  global hold_margin
+proc hold_misses { hold_margin } {
   set misses [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
@@ -107,7 +108,7 @@ set eco_master [[ord::get_db] findMaster $eco_cell]
 set inserted 0
 set short_of_setup 0
 set eco_index 0
-dict for {pin entry} [hold_misses] {
+dict for {pin entry} [hold_misses $hold_margin] {
   lassign $entry slack corner
   set needed [expr { int(ceil(($hold_margin - $slack) / [dict get $cell_delay $corner])) }]
   set room [expr { int(floor(([setup_slack $pin] - $setup_margin) / $setup_cost)) }]
