@@ -73,9 +73,9 @@ proc hold_misses { hold_margin } {
   return $misses
 }
 
-# worst setup slack through a pin at the slow corner, in ps
-proc setup_slack { pin } {
-  set paths [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+# worst setup slack at an endpoint (pin or port) at the slow corner, in ps
+proc setup_slack { endpoint } {
+  set paths [find_timing_paths -path_delay max -corner slow -to $endpoint]
   if { ![llength $paths] } {
     return 1e6
   }
@@ -110,8 +110,23 @@ set short_of_setup 0
 set eco_index 0
 dict for {pin entry} [hold_misses $hold_margin] {
   lassign $entry slack corner
+  # the endpoint is a cell's input pin or an output port
+  set endpoint [get_pins -quiet $pin]
+  if { $endpoint != "" } {
+    set load [sta::sta_to_db_pin $endpoint]
+    lassign [$load getAvgXY] - x y
+  } else {
+    set endpoint [get_ports -quiet $pin]
+    set load [$block findBTerm $pin]
+    if { $endpoint == "" || $load == "NULL" } {
+      error "eco: the hold endpoint $pin is neither a pin nor a port"
+    }
+    set box [[lindex [$load getBPins] 0] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
   set needed [expr { int(ceil(($hold_margin - $slack) / [dict get $cell_delay $corner])) }]
-  set room [expr { int(floor(([setup_slack $pin] - $setup_margin) / $setup_cost)) }]
+  set room [expr { int(floor(([setup_slack $endpoint] - $setup_margin) / $setup_cost)) }]
   set count [expr { min($needed, max($room, 0)) }]
   if { $count < $needed } {
     incr short_of_setup
@@ -120,12 +135,6 @@ dict for {pin entry} [hold_misses $hold_margin] {
   }
   # the cells go in by odb, since insert_buffer's own legalizer has no
   # placement grid in this stage and stopped on a division by zero
-  set load [sta::sta_to_db_pin [get_pins -quiet $pin]]
-  if { $load == "" || $load == "NULL" } {
-    puts "eco: $pin is not a cell pin and gets no hold cell"
-    continue
-  }
-  lassign [$load getAvgXY] - x y
   for { set i 0 } { $i < $count } { incr i } {
     set net [$load getNet]
     set cell [odb::dbInst_create $block $eco_master eco_hold_$eco_index]
