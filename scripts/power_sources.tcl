@@ -30,9 +30,9 @@ lappend lines {[power]}
 lappend lines {mode = "func"}
 lappend lines {# macro_mw stands in the limits file}
 lappend lines {workload = "test=workload"}
-lappend lines {# throughput window, clk_core cycles 1573 to 3277}
-lappend lines {from_ns = 1572.5}
-lappend lines {to_ns = 3276.5}
+lappend lines {# the workload's throughput window, as the bench prints it}
+lappend lines {from_ns = "power_from_ns"}
+lappend lines {to_ns = "power_to_ns"}
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

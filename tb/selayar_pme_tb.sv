@@ -130,6 +130,8 @@ module selayar_pme_tb;
   window_state_e window_state;
   longint window_start;
   longint window_cycles;
+  real window_start_ns;
+  real window_end_ns;
   longint window_copy_writes;
 
   // configuration packets
@@ -214,6 +216,8 @@ module selayar_pme_tb;
     window_state = WINDOW_IDLE;
     window_start = 0;
     window_cycles = 0;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
     window_copy_writes = 0;
     config_window = 4;
     config_gap = 3;
@@ -390,10 +394,12 @@ module selayar_pme_tb;
         cycle >= model.first_copy_read_cycle + 512 && model.channels_copying() == CHANNELS) begin
       window_state = WINDOW_OPEN;
       window_start = cycle;
+      window_start_ns = $realtime;
     end
     if (window_state == WINDOW_OPEN) begin
       if (model.channels_copying() == CHANNELS) begin
         window_cycles++;
+        window_end_ns = $realtime + period_ns;
         window_copy_writes += model.copy_writes_total - copy_writes_before;
       end else begin
         window_state = WINDOW_CLOSED;
@@ -976,6 +982,9 @@ module selayar_pme_tb;
       $display("NOTE window from cycle %0d, %0d cycles with every channel copying, carried %0d copy writes",
                window_start, window_cycles, window_copy_writes);
       $display("FIGURE copy_cycles_per_line %0.3f", figure);
+      // the window in simulation time, for the power analysis
+      $display("FIGURE power_from_ns %0.1f", window_start_ns);
+      $display("FIGURE power_to_ns %0.1f", window_end_ns);
       if (figure > 4.0)
         $display("NOTE copy_cycles_per_line %0.3f is above the goal of 4.0", figure);
     end else begin
