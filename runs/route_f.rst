@@ -18,7 +18,7 @@ Read from the logs in ``build/flow/logs/asap7/selayar_pme/f``:
 - Scan: 24 chains of 523 to 524 flops, one lockup latch, each scan output
   behind an AND2 with ``test_mode``.
 - Clock tree, with clock wires estimated on M5: each SRAM clock pin has its
-  own buffer, placed by timed trial within 3 to 22 ps of its target. The
+  own buffer, joined by timed trial 0.1 to 22.1 ps from its target. The
   clk_core registers arrive from 267.4 to 421.8 ps at SS on placement
   parasitics. Hold repair put in 6,878 cells; 2,035 of those at input
   ports were moved beside the cell that they feed. Setup after repair was
