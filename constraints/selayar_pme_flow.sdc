@@ -40,7 +40,7 @@ set_false_path -hold -from $test_controls
 set_false_path -from $test_controls -through [get_pins u_occ_*.u_clock_mux.u_mux/Y]
 # test_mode also gates each scan output. Sign-off holds it at 0 in func, where the outputs are
 # constant, and at 1 in shift and capture, where the gate passes the chain, so no mode times a path
-# from the pin itself; bounded here against the scan output delay, it read -3.3 ns (run f).
+# from the pin itself; bounded here against the scan output delay, it read -3.3 ns (run g).
 set_false_path -from [get_ports test_mode] -to [get_ports test_scan_out*]
 
 # Scan enable and engine_id alone feed some registers, which the flow's endpoint check counts as

@@ -22,7 +22,7 @@ grt_e,2026-12-25,2a61746,global route,,,,,69,,19032,
 place_b,2026-12-24,ce13e3f,detailed placement,,,,,,,,
 route_e,2026-12-25,2a61746,detailed route,,,,,,2,19032,
 final_e,2026-12-25,2a61746,final report and GDS,-821.8,,-19022.4,-133.3,,2,19032,62921
-cts_f,2026-12-25,4d1d880,clock tree and repair (M5 clock wire estimate; 6878 hold cells),,,,-2.15,,,,
-grt_f,2026-12-25,4d1d880,global route,,,,,0,,,
-eco_f,2026-12-25,a293b9f,ECO on the global routes (534 slew buffers and 6818 hold cells),-206.4,,-5213.0,-82.7,,,,
-route_f,2026-12-25,a293b9f,detailed route (stopped at iteration 2 with 23063 violations to free memory),,,,,,,,
+cts_g,2026-12-25,4d1d880,clock tree and repair (M5 clock wire estimate; 6878 hold cells),,,,-2.15,,,,
+grt_g,2026-12-25,4d1d880,global route,,,,,0,,,
+eco_g,2026-12-25,a293b9f,ECO on the global routes (534 slew buffers and 6818 hold cells),-206.4,,-5213.0,-82.7,,,,
+route_g,2026-12-25,a293b9f,detailed route (stopped at iteration 2 with 23063 violations to free memory),,,,,,,,

@@ -1,16 +1,16 @@
-Run f: the fixes after the whole sign-off run on route_e
+Run g: the fixes after the whole sign-off run on route_e
 ========================================================
 
-Run f took route_e's synthesis through the floorplan, placement, the
+Run g took route_e's synthesis through the floorplan, placement, the
 clock tree, global routing and the ECO, to see the fixes of commit
-4d1d880 before a clean build. It ran in ``build/flow`` as the flow variant
-``f`` (``make do-floorplan do-place do-cts FLOW_VARIANT=f``, then
+4d1d880 before a clean build. It ran in ``build/flow`` as a flow variant of its own
+(``make do-floorplan do-place do-cts FLOW_VARIANT=...``, then
 ``do-route``), on six threads beside other runs. The stages read the
 project's files as they stood when each stage started: the floorplan,
 placement and clock tree those of 4d1d880, the detailed routing stage the
 ECO of a293b9f.
 
-Read from the logs in ``build/flow/logs/asap7/selayar_pme/f``:
+Read from the logs in that variant's log folder:
 
 - Floorplan: the mirror pair stands 4.27 um above the line buffer pair.
   The [power] feed points that scripts/power_sources.tcl writes from this
@@ -37,6 +37,6 @@ Read from the logs in ``build/flow/logs/asap7/selayar_pme/f``:
   23,063 after the second (route_e: 24,104 and 2,910), 28 GB at six
   threads. It was stopped there, since the clean build needed the memory.
 
-The clean build (commit 1081151 and later) estimates clock wires at the
+The clean build clean_a (commit 1081151 and later) estimates clock wires at the
 platform's correlated values, and its ECO needed 285 hold cells instead of
 6,818.
