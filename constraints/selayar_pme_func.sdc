@@ -16,14 +16,13 @@ source [file join $constraints selayar_pme_boundary.tcl]
 source [file join $constraints selayar_pme_interfaces.tcl]
 
 # scan ports
-# The chains are not shifted in this mode and the tester holds the scan inputs, so the scan ports are
+# The chains are not shifted in this mode and the tester holds the scan inputs, so the scan inputs are
 # bounded like the static inputs and have no hold check. Before the chains are stitched the scan
-# inputs drive nothing and the outputs are tied low, so there is nothing to bound.
+# inputs drive nothing, so there is nothing to bound. The scan outputs are constant in this mode:
+# tied low in the RTL, and after the stitch each is an AND with test_mode, which is 0 here.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet test_scan_in*]]]} {
     set_max_delay 800 -ignore_clock_latency -from [get_ports test_scan_in*]
     set_false_path -hold -from [get_ports test_scan_in*]
-    set_max_delay 800 -ignore_clock_latency -to [get_ports test_scan_out*]
-    set_false_path -hold -to [get_ports test_scan_out*]
 }
 
 source [file join $constraints selayar_pme_static.tcl]

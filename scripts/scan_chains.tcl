@@ -8,8 +8,45 @@ proc scan_chain_single_input {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
 }
 
+# whether a net carries the port test_mode, directly or through buffers
+proc scan_chain_is_test_mode {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set input [scan_chain_single_input $inst]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# the other input of a two-input AND, which passes the chain when it is
+# test_mode: the gate that holds each scan output low outside test mode
+proc scan_chain_test_mode_gate {inst iterm} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && $other ne $iterm} {
+      return [scan_chain_is_test_mode [$other getNet]]
+    }
+  }
+  return 0
+}
+
 # scan inputs, lockup latch inputs and scan-out ports reached from a net
-# through buffers and inverters, each with the inverters passed
+# through buffers, inverters and the scan output gates, each with the
+# inverters passed
 proc scan_chain_next {net} {
   set found {}
   set frontier [list $net 0]
@@ -36,7 +73,8 @@ proc scan_chain_next {net} {
           if {$pin eq "D"} {
             lappend found [list lockup $inst $inversions]
           }
-        } elseif {[regexp {^(BUF|HB|INV)} $cell] && [scan_chain_single_input $inst] ne ""} {
+        } elseif {([regexp {^(BUF|HB|INV)} $cell] && [scan_chain_single_input $inst] ne "")
+                  || [scan_chain_test_mode_gate $inst $iterm]} {
           set output [$inst getFirstOutput]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend next [$output getNet] [expr {$inversions + [string match INV* $cell]}]
