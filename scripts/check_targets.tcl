@@ -143,39 +143,54 @@ if {$stage eq "placed"} {
   }
 
   # port registers
-  # each input port's loads and each output port's driver, through buffers
+  # the registers that an input port reaches, and those that reach an
+  # output port, through combinational cells. Through buffers alone the
+  # search missed the response header register, which sign-off counts
+  # (1,441 registers against sign-off's 1,760 on run clean_a).
   set port_registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^(clk_|rst_|test_|engine_id)} $name] || [set net [$bterm getNet]] eq "NULL"} {
       continue
     }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    array unset seen
+    for {set depth 0} {$depth < 24 && [llength $frontier] > 0} {incr depth} {
       set next {}
       foreach net $frontier {
-        if {[$bterm getIoType] eq "INPUT"} {
+        if {[info exists seen([$net getName])]} {
+          continue
+        }
+        set seen([$net getName]) 1
+        if {$input} {
+          set cells {}
           foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-              continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-              lappend port_registers [$inst getName]
-            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-              lappend next [[$inst getFirstOutput] getNet]
+            if {[$iterm isInputSignal]} {
+              lappend cells [$iterm getInst]
             }
           }
         } else {
           set driver [$net getFirstOutput]
-          if {$driver eq "NULL"} {
-            continue
-          }
-          set inst [$driver getInst]
-          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+        }
+        foreach inst $cells {
+          set master [$inst getMaster]
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
             lappend port_registers [$inst getName]
-          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            lappend next [[scan_chain_single_input $inst] getNet]
+          } elseif {![$master isSequential] && ![$master isBlock]} {
+            if {$input} {
+              set output [$inst getFirstOutput]
+              if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            } else {
+              foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                  lappend next [$iterm getNet]
+                }
+              }
+            }
           }
         }
       }
