@@ -26,3 +26,7 @@ cts_g,2026-12-25,4d1d880,clock tree and repair (M5 clock wire estimate; 6878 hol
 grt_g,2026-12-25,4d1d880,global route,,,,,0,,,
 eco_g,2026-12-25,a293b9f,ECO on the global routes (534 slew buffers and 6818 hold cells),-206.4,,-5213.0,-82.7,,,,
 route_g,2026-12-25,a293b9f,detailed route (stopped at iteration 2 with 23063 violations to free memory),,,,,,,,
+cts_clean_a,2026-12-25,a293b9f,clock tree and repair (9626 hold cells),32.1,,0,-1.2,,,,
+grt_clean_a,2026-12-25,a293b9f,global route,,,,,0,,,
+eco_clean_a,2026-12-25,a293b9f,ECO on the global routes (689 slew buffers and 285 hold cells),-150.2,,,-2.3,,,,
+clean_a,2026-12-25,a293b9f,make signoff from a clean clone (10550 s),-235.7,,-15200,-13.1,0,0,9480.5,66361

@@ -14,77 +14,87 @@ eight SRAM macros, built with OpenROAD-flow-scripts and the project's own
 Tcl hooks. The specification is in doc/ (specification, interface,
 integration notes, design review).
 
-![Globally routed layout](runs/selayar_pme_layout.png)
+![Routed layout](runs/selayar_pme_layout.png)
 
-The picture is the globally routed database of run grt_e (commit 2a61746),
-drawn by flow/images.tcl and scaled to 652 pixels with ImageMagick: the macro field in the south, the
-tag and descriptor SRAMs with the two bitmap register files in the
-south-west, the line buffer and mirror pairs around their 29.2 um channel
-in the south-east, the response register band just above the mirror pair,
+The picture is the routed database of run clean_a (a clean build of commit
+a293b9f), drawn by flow/images.tcl and scaled to 652 pixels with
+ImageMagick: the macro field in the south, the tag and descriptor SRAMs
+with the two bitmap register files in the south-west, the line buffer pair
+and, 4.27 um above it, the mirror pair around their 29.2 um channel in the
+south-east, the response port register band just above the mirror pair,
 and the bus stage columns at one and two thirds of the width.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, the testbench reaches
-100% of lines and branches, and the full-size level has been through the
-whole flow to GDS on the current floorplan (run route_e, 2 DRC violations
-left). The scan shift simulation and the target check have run on its
-final database. The whole `signoff run` on it has not run yet, so every
-layout, timing and deck check stands open in signoff/pending. The flow's
-own final report reads setup -821.8 ps and hold -133.3 ps, caused by hold
-delay cells placed at the response input pins (runs/route_e.rst).
+The design is not signed off: the verdict is SIGNOFF FAIL until the
+pending rows match the run, then OPEN, with setup, hold, clock and slew
+misses listed in signoff/pending. The full-size level builds from a clean
+clone to GDS with `make signoff` in 2 h 56 min (run clean_a, commit
+a293b9f), routes with 0 violations, and the whole `signoff run` on it
+passes 21 checks, among them DRC, LVS, equivalence, gate simulation on
+the final netlist, power and static IR drop (runs/clean_a.rst). The RTL is
+frozen and the testbench reaches 100% of lines and branches.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
 46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
 a reason from a report, a review or a failing test.
 
+Figures are from run clean_a unless the row says otherwise; the sign-off
+figures are from `signoff run` with the configuration of commit eb4403e
+on clean_a's database.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8) | synth_8ch, 46d5bf2 |
-| copy rate | at most 4.0 cycles a line | 3.829 | bench workload, 46d5bf2 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, e0ffcd0 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, e0ffcd0 |
-| setup, SS | 0 ps | +106.5 ps at placement (place_a); +17.0 ps after the tree on placement parasitics (cts_f); -821.8 ps in the flow's final report (route_e) | place_a, cts_f, route_e, 2a61746 |
-| hold, SS and FF | 0 ps | +7.9 ps after the tree with 6,930 HB1 hold cells (cts_f); -133.3 ps in the flow's final report (route_e) | cts_f, route_e, 2a61746 |
-| global route overflow | 0 | 69 tracks, over the west pair macros, left to the detailed router | grt_e, 2a61746 |
-| detailed route | no violations | 2 M4 spacing violations where each mirror macro abuts its line buffer macro, 0 antenna violations | route_e, 2a61746 |
-| starting utilization | 52% | 52.1% (55.5% placed) | place_b, ce13e3f |
-| outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | place_b, ce13e3f |
-| scan chains | 24, lengths within 5%, shift through each | 24 of 523 to 524 flops, one lockup latch; all 24 shift on the final netlist | route_e, 2a61746 |
-| SLVT share | at most 32% of cells | 9.6% (6,035 of 62,921 cells) | route_e, 2a61746 |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 250.5 to 462.8 ps, clk_xbar 263.1 to 298.7 ps | route_e, 2a61746 |
-| skew | at most 80 ps a domain | clk_core 212.2 ps, clk_xbar 35.6 ps | route_e, 2a61746 |
-| port registers | within 30 ps of the domain mean | worst +26.4 ps over 1,444 registers | route_e, 2a61746 |
-| static IR drop | at most 3% a rail | not measured (the signoff run on the routed grid has not run) | |
+| copy rate | at most 4.0 cycles a line | 3.829 | bench workload, clean_a |
+| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, clean_a |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, clean_a |
+| setup | 0 ps at SS | -235.7 ps at SS (516 endpoints, egress data select), +71.6 ps at TT, +161.5 ps at FF | signoff slack, clean_a |
+| hold | 0 ps at SS and FF | +4.4 ps at SS, -13.1 ps at FF (bus inputs to stage 1), shift -8.6 ps at FF | signoff slack, clean_a |
+| global route overflow | 0 | 0 | clean_a, a293b9f |
+| detailed route, DRC | no violations | 0 router violations, DRC 0 | signoff routing and drc, clean_a |
+| starting utilization | 52% | 52.1% (55.5% placed) | CI place, eb4403e |
+| outline | north-south 1.25 x east-west | 165.73 x 207.17 um die (1.250) | CI place, eb4403e |
+| scan chains | 24, lengths within 5%, shift through each | 24 of 523 to 524 flops, one lockup latch; all 24 shift on the final netlist | clean_a, 23adbff scripts |
+| SLVT share | at most 32% of cells | 9.1% (6,065 of 66,361 cells) | clean_a |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 266.0 to 379.5 ps, clk_xbar 258.7 to 303.8 ps | clean_a, check_targets |
+| skew | at most 80 ps a domain | clk_core 113.5 ps, clk_xbar 45.2 ps | clean_a, check_targets |
+| port registers | within 30 ps of the domain mean | up to +60.4 ps (23 response header registers); sign-off 59.1 ps against its 50 ps | clean_a |
+| clock pin slew | at most 60 ps at TT (sign-off) | 101.3 ps, 3 pins | signoff clocks, clean_a |
+| static IR drop | at most 3% | 2.75% (19.2 mV), fed at the M9 strap crossings | signoff ir, clean_a |
+| power | (figure) | 86.3 mW on the workload window, macros 50.0 mW | signoff power, clean_a |
 
 Closed: specification and review table, both protocol models (`make
 model`), the clock controller testbench, the top-level testbench with its
 reference model (12 runs) with coverage and mutants over their bars, the
-four-state run from reset, the floorplan and the flow through detailed
-placement, and the clock tree with setup and hold met on placement
-parasitics.
+four-state run from reset, the floorplan, routing with no violations, DRC,
+LVS, equivalence, gate simulation of the final netlist, power and IR drop,
+the scan shift of every chain on the final netlist, and `make signoff`
+from a clean clone with its wall time.
 
-Open:
-- The whole `signoff run` on the final database of route_e, with power
-  and IR drop, and the hand-off views (runs/route_e.rst).
-- Setup and hold after routing: the hold cells for the response inputs
-  stand at the pins and drive the 100 um wire to the response register
-  band. No ECO stage exists yet for the last violations.
-- The mirror pair stands directly on the line buffer pair, and the bottom
-  pin of each mirror macro (rdata[0]) breaks M4 spacing to the macro below.
-  The floorplan needs a gap between the pairs. The IR feed points are generated from the power
-  grid by scripts/power_sources.tcl.
-- `make signoff` from a clean checkout has no recorded wall time: it was
-  started three times and stopped each time by a fix to the global route
-  stage.
-- The clk_core tree spreads from 250.5 to 462.8 ps (skew 212.2 ps)
-  against a 270 to 350 ps window: the controller's gate and multiplexer
-  take about 110 ps, and the tree builder pads every branch to its deepest
-  gated group (runs/channel_and_tree.rst). The clk_xbar tree starts at
-  263.1 ps, 7 ps early.
-- Global routing leaves 69 tracks of overflow over the west pair macros,
-  and the stage's own repair and antenna repair are skipped
-  (runs/route_e.rst).
+Open (signoff/pending):
+- Setup at SS: -235.7 ps on 516 endpoints, worst u_lookup.s3_copy_write_q
+  to u_egress.out_data_q[10] through the buffer tree of the egress data
+  select. The ECO repairs slew and hold on the global routes but does no
+  setup repair.
+- Hold at FF: -13.1 ps on 103 bus input bits into bus stage 1, and -8.6 ps
+  on 43 scan inputs in shift.
+- The timing ECO runs on the global routes, before detailed routing. On a
+  routed database, `detailed_route` after one inserted cell ran track
+  assignment over all nets again, a full reroute of 40 minutes or more, so
+  no ECO stage runs on the detailed-routed database.
+- Slew: 123 pins over their limit at SS (worst 425.3 ps against 320), on
+  wires over the macro field.
+- clk_core: skew 113.5 ps against 80, latest register 379.5 ps against
+  350 (route_e: 212.2 ps and 462.8 ps). Tried: SLVT gates and mux with
+  root padding, gate cloning (dropped, wider), and clock wires estimated at
+  the platform's correlated 51 ohm/um (this run). The controller's gate
+  and multiplexer take about 110 ps and the tree builder pads every branch
+  to its deepest gated group. clk_xbar starts at 258.7 ps, 11.3 ps early.
+- Port registers: the response header register sits 59 to 60 ps after the
+  clk_core mean (spec 30 ps, sign-off 50 ps), and 3 clock pins have up to
+  101.3 ps of slew at TT.
+- The hand-off views (`make handoff`) have not been built from this run.
 - The response port register is placed in a band north of the mirror pair
   rather than against its edge (doc/specification.rst, floorplan).
 - The egress share check of the backpressure run measures nothing (its
@@ -93,6 +103,9 @@ Open:
 - The size rule sets COPY_CHANNELS to 8, the value nearest 50,000 cells
   (66,824 at 16). The workload therefore migrates 8 pages at a time, not
   the 16 that the exit criterion names (runs/first_synthesis.rst).
+- The descriptor SRAM's read bits 39:0 (source, written but read by no
+  logic) and 127:80 (zero) drive nothing, which the resizer reports as 88
+  single-pin nets (RSZ-0104).
 
 ## Tests
 
@@ -106,8 +119,8 @@ the flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the floorplan check on the placed database and once on a damaged
 copy, and `signoff run --early` on the placed database. Its last line
-counts the steps passed and failed. On commit fa5f5fd it passed 7 of 7 in
-29 minutes on four threads, beside other runs.
+counts the steps passed and failed. On commit eb4403e it passed 7 of 7 in
+21 minutes on four threads, beside other runs.
 
 `make signoff` builds the level from the sources to GDS, then runs the
 whole `signoff run` and the project's own scripts: the scan shift
