@@ -65,7 +65,9 @@ handoff: final
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/selayar_pme.gds
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/selayar_pme.v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/selayar_pme.spef
-	cp $(RESULTS_DIR)/6_final.sdc $(HANDOFF_DIR)/selayar_pme.sdc
+	rm -rf $(HANDOFF_DIR)/constraints
+	cp -r constraints $(HANDOFF_DIR)/constraints
+	cp $(RESULTS_DIR)/scan_chains.txt $(RESULTS_DIR)/scan_chain_order.txt $(HANDOFF_DIR)/
 	for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \

@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model of the hand-off (flow/abstract.tcl) is written without the
+# input driver, since write_timing_model would add it to every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

@@ -173,9 +173,9 @@ Hand-off views
    * - SPEF
      - the extracted parasitics for the SS and FF corners
    * - SDC
-     - one set for each mode: func, shift and capture
+     - the constraints folder, one file for each mode (func, shift and capture) with the files that they source; the port delays count from the mean clock arrival at the port registers, found with the sign-off command's helper /opt/signoff/sdc.tcl
    * - scan chains
-     - for each chain, its flops in order, its lockup latches, its length and whether it inverts
+     - scan_chains.txt (for each chain its length, inversions, lockup latches and domains) and scan_chain_order.txt (its flops in order)
 
 The fakeram views are typical-only, so each timing figure on the macros is
 an estimate, derated by 10%.

@@ -94,7 +94,12 @@ Open (signoff/pending):
 - Port registers: the response header register sits 59 to 60 ps after the
   clk_core mean (spec 30 ps, sign-off 50 ps), and 3 clock pins have up to
   101.3 ps of slew at TT.
-- The hand-off views (`make handoff`) have not been built from this run.
+- Hand-off views: flow/abstract.tcl, run on clean_a's database, writes the
+  LEF (2,484 pins) and a Liberty model for SS and FF, but OpenSTA's
+  write_timing_model gives setup and hold arcs only to the three
+  test_capture inputs and none to the data ports, so the Liberty view is
+  not fit for integration. The cause was not examined. `make handoff` as a
+  whole was not run on clean_a.
 - The response port register is placed in a band north of the mirror pair
   rather than against its edge (doc/specification.rst, floorplan).
 - The egress share check of the backpressure run measures nothing (its
