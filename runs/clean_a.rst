@@ -136,3 +136,49 @@ Against route_e: routing violations 2 to 0, setup at SS -837.8 to
 -235.7 ps, hold at FF -130.5 to -13.1 ps, slew misses at SS 750 to 123,
 clk_core skew 212.2 to 113.5 ps, latest clk_core register 462.8 to 379.5
 ps, port skew 143 to 59 ps, clock pin slew 182.5 to 101.3 ps.
+
+Sign-off with the pending list of this run
+------------------------------------------
+
+With signoff/pending rewritten for this run (commit 23adbff), the whole
+run was repeated on the same database
+(``signoff run signoff/selayar_pme.toml -D variant=clean_a -j 12 --record``,
+24 minutes); it wrote runs/signoff.csv. Its lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  crossings    10 of 10 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  bench        16 of 16 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  macros       15 of 15 items passed, 186 s
+   PASS  lvs          7 of 7 items passed, 215 s
+   PASS  parasitics   3 of 3 items passed, 219 s
+   OPEN  electrical   10 of 19 items passed, 220 s
+   OPEN  slack        54 of 63 items passed, 221 s
+   PASS  corners      14 of 14 items passed, 221 s
+   PASS  power        4 of 4 items passed, 526 s
+   PASS  gatesim      24 of 24 items passed, 594 s
+   PASS  routing      5 of 5 items passed, 617 s
+   PASS  ir           2 of 2 items passed, 670 s
+   PASS  drc          3 of 3 items passed, 680 s
+   PASS  rtl          6 of 6 items passed, 755 s
+   PASS  mutants      2 of 2 items passed, 770 s
+   OPEN  clocks       12 of 21 items passed, 1445 s
+   PASS  exceptions   3 of 3 items passed, 1445 s
+   PASS  constrained  26 of 26 items passed, 1445 s
+   PASS  sdc          33 of 33 items passed, 1448 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN selayar_pme (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

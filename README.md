@@ -26,21 +26,23 @@ and the bus stage columns at one and two thirds of the width.
 
 ## Status
 
-The design is not signed off: the verdict is SIGNOFF FAIL until the
-pending rows match the run, then OPEN, with setup, hold, clock and slew
-misses listed in signoff/pending. The full-size level builds from a clean
-clone to GDS with `make signoff` in 2 h 56 min (run clean_a, commit
-a293b9f), routes with 0 violations, and the whole `signoff run` on it
-passes 21 checks, among them DRC, LVS, equivalence, gate simulation on
-the final netlist, power and static IR drop (runs/clean_a.rst). The RTL is
-frozen and the testbench reaches 100% of lines and branches.
+The design is not signed off: the whole `signoff run` on the routed
+database of run clean_a ends SIGNOFF OPEN, with 25 checks passed and
+slack, clocks and electrical open on the pending list (setup -235.7 ps at
+SS, hold -13.1 ps at FF, port register skew 59.1 ps, clock pin slew
+101.3 ps, 123 slew pins). DRC, LVS, routing (0 violations), equivalence,
+gate simulation on the final netlist, power and static IR drop pass. The
+level builds from a clean clone to GDS and through the sign-off with
+`make signoff` in 2 h 56 min (run clean_a, commit a293b9f;
+runs/clean_a.rst). The RTL is frozen and the testbench reaches 100% of
+lines and branches.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
 46d5bf2, and CI runs coverage from the freeze on. A later RTL change needs
 a reason from a report, a review or a failing test.
 
 Figures are from run clean_a unless the row says otherwise; the sign-off
-figures are from `signoff run` with the configuration of commit eb4403e
+figures are from `signoff run` with the configuration of commit 23adbff
 on clean_a's database.
 
 | target | specification | measured | run, commit |
