@@ -34,7 +34,7 @@ SS, hold -13.1 ps at FF, port register skew 59.1 ps, clock pin slew
 gate simulation on the final netlist, power and static IR drop pass. The
 level builds from a clean clone to GDS and through the sign-off with
 `make signoff` in 2 h 56 min (run clean_a, commit a293b9f;
-runs/clean_a.rst). The RTL is frozen and the testbench reaches 100% of
+runs/clean_a.rst); the target exits non-zero while misses stand. The RTL is frozen and the testbench reaches 100% of
 lines and branches.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in commit
@@ -126,15 +126,16 @@ the flow through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the floorplan check on the placed database and once on a damaged
 copy, and `signoff run --early` on the placed database. Its last line
-counts the steps passed and failed. On commit eb4403e it passed 7 of 7 in
-21 minutes on four threads, beside other runs.
+counts the steps passed and failed. On commit da1bfb3 it passed 7 of 7 in
+26 minutes on four threads in a clean clone, beside other runs.
 
 `make signoff` builds the level from the sources to GDS, then runs the
 whole `signoff run` and the project's own scripts: the scan shift
 simulation through every chain of the final netlist
 (scripts/scan_shift_sim.py), the targets that `signoff` does not measure
 (scripts/check_targets.tcl) and the four-state run. Any failure fails the
-target. The level is flat, so there is no hierarchy timing script. Other
+target. `signoff run signoff/selayar_pme.toml -D variant=NAME` judges the
+results of another flow variant in build/flow. The level is flat, so there is no hierarchy timing script. Other
 targets: `make model` runs both Murphi models (outside CI), `make place`,
 `make cts`, `make route`, `make final` run the flow into build/flow, and
 `make handoff` writes the hand-off views.
