@@ -173,7 +173,7 @@ Hand-off views
    * - SPEF
      - the extracted parasitics for the SS and FF corners
    * - SDC
-     - the constraints folder, one file for each mode (func, shift and capture) with the files that they source; the port delays count from the mean clock arrival at the port registers, found with the sign-off command's helper /opt/signoff/sdc.tcl
+     - the constraints folder, one file for each mode (func, shift and capture) with the files that they source; the port delays count from the mean clock arrival at the port registers, found with the procedures of the sign-off command in /opt/signoff/sdc.tcl
    * - scan chains
      - scan_chains.txt (for each chain its length, inversions, lockup latches and domains) and scan_chain_order.txt (its flops in order)
 
