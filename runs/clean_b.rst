@@ -208,10 +208,23 @@ has missed the skew and the window.
 Not read or not run
 -------------------
 
-No ``signoff run --record`` was made on this database, so
-runs/signoff.csv keeps clean_a's figures. The hand-off views were written
+``make signoff`` made no ``signoff run --record`` on this database, so
+runs/signoff.csv kept clean_a's figures until the record run below. The hand-off views were written
 from this database by ``make handoff`` at 45aab10 with this record not yet
 committed, and again from the release commit 41ddb07 in 13.5 minutes on
 eight threads (manifest: ``scripts at commit 41ddb07``), which wrote the
 committed handoff/ files unchanged. The ECO on the routed
 database (runs/route_eco.rst) was not completed on it.
+
+Figure record
+-------------
+
+``signoff run signoff/selayar_pme.toml -D variant=cb --record -j 4`` on
+this run's results (variant ``cb`` names the same results folder) wrote
+runs/signoff.csv with this database's 19 figures, among them cell area
+9,826.58 um2, wire length 878,949 um, power 87.541 mW, setup -0.237365 ns,
+hold -0.015445 ns and the three bench figures that clean_a's record lacked.
+Its verdict was SIGNOFF FAIL with 24 checks passed, routing failing as above,
+slack, clocks and electrical open, and record failing only because the
+pending row for the record had nothing left to cover; that row is removed
+with the new file.

@@ -32,7 +32,9 @@ the width.
 The level is not signed off. The whole `signoff run` on the routed
 database of run clean_b ends SIGNOFF FAIL (runs/clean_b.rst): 23 checks
 pass, routing fails on one violation, and slack, clocks, electrical and
-the figure record are open. Setup misses by 237.4 ps at SS on the response
+the figure record are open. The record has since been renewed from the same
+database by `signoff run --record` (runs/clean_b.rst, Figure record). Setup
+misses by 237.4 ps at SS on the response
 port inputs, where the hold cells of the ECO cost the setup that the
 lookup change had won. The clock tree misses its skew and window. One
 router violation remains at a pin of the tag SRAM. LVS, equivalence, DRC,
@@ -103,7 +105,6 @@ Open (signoff/pending):
   setup on estimates, and its routing of the changed nets was ended by the
   out-of-memory killer; on a small block that routing broke kept nets
   (runs/route_eco.rst).
-- The figure record (runs/signoff.csv) still holds clean_a's figures.
 - The Icarus run of the clock controller bench on the final netlist fails
   one check, an unknown clock output from 28 to 32 ns after power-up
   (runs/exit_criteria.rst).
