@@ -636,10 +636,16 @@ through gates instead of enable multiplexers.
    * - ``u_mirror/u_hold_gate``
      - mirror holding register, in the cycle after a macro read
 
-Both trees are built from the north centre with strong LVT or SLVT buffers,
-and their wires are estimated on M5. The flow disconnects the SRAM clock
+Both trees are built by the tree builder from the controllers at the north
+centre with SLVT BUFx12 and BUFx16f buffers, and their wires are estimated
+at the platform's clock wire values. The flow disconnects the SRAM clock
 pins before the tree is built and connects them to the register tree
-afterwards, so that macros and flops are balanced together.
+afterwards, so that macros and flops are balanced together. After the build
+the flow equalizes the leaves without moving any load to another net: a late
+leaf behind a long wire gets a repeater half way along it, and an early leaf
+gets delay cells ahead of its leaf buffer until it comes within a few
+picoseconds of the domain's target, the 90th percentile of its leaf
+arrivals at SS.
 
 Resets
 ------

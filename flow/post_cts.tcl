@@ -98,6 +98,31 @@ proc pin_arrival { pin_name { update 1 } } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clock_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+# A clock cell ahead of some loads of one net, made in the database: the
+# cell takes the loads' net at its input and drives them on a new net.
+# insert_buffer -load_pins without -buffer_name stopped with signal 11 in
+# makeNewInstName here; cells made in the database like the macros' buffers
+# gave the same arrivals on clean_b's placement.
+proc clock_cell_before { iterms master name x y } {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set cell [odb::dbInst_create $block $master $name]
+  set cell_net [odb::dbNet_create $block ${name}_net]
+  $cell_net setSigType CLOCK
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $cell_net
+  foreach iterm $iterms {
+    $iterm connect $cell_net
+  }
+  return $cell
+}
+
+set macro_branches {}
 set macro_clock_count 0
 set_case_analysis 0 [get_ports test_scan_enable]
 foreach inst [$block getInsts] {
@@ -192,9 +217,31 @@ foreach inst [$block getInsts] {
       utl::error FLW 932 "no tree net clocks $pin_name"
     }
     $buffer_input connect $chosen
+    # A branch of clean_b ran 58 um from its driver to a macro's buffer and
+    # broke the slew limit at that buffer's input (410.7 ps at SS), so a
+    # branch over 30 um gets a repeater half way.
+    if { [ord::dbu_to_microns $chosen_distance] > 30.0 } {
+      lappend macro_branches [list $macro_buffer $chosen $chosen_distance]
+    }
     puts [format "post_cts: %s by [$macro_buffer getName] on %s, %.1f um from its driver, %.1f ps against a target of %.1f ps (%d nets tried)" \
       $pin_name [$chosen getName] [ord::dbu_to_microns $chosen_distance] $chosen_arrival $target $tried]
   }
+}
+# A branch of clean_b ran 58 um from its driver to a macro's buffer and
+# broke the slew limit at that buffer's input (410.7 ps at SS), so a branch
+# over 30 um gets a repeater half way. The repeaters go in once every macro
+# has its net: made inside the loop above, by insert_buffer or in the
+# database, they left the estimator inconsistent at the next macro's trial
+# (EST-0104).
+foreach branch $macro_branches {
+  lassign $branch macro_buffer chosen distance
+  set buffer_input [$macro_buffer findITerm A]
+  lassign [[$chosen getFirstOutput] getAvgXY] - driver_x driver_y
+  lassign [$buffer_input getAvgXY] - buffer_x buffer_y
+  clock_cell_before [list $buffer_input] $macro_clock_cell [$macro_buffer getName]_repeater \
+    [expr { ($driver_x + $buffer_x) / 2 }] [expr { ($driver_y + $buffer_y) / 2 }]
+  puts [format "post_cts: repeater half way along the %.1f um branch to [$macro_buffer getName]" \
+    [ord::dbu_to_microns $distance]]
 }
 unset_case_analysis [get_ports test_scan_enable]
 
@@ -297,361 +344,201 @@ foreach clock {clk_core clk_xbar} {
   puts [format "post_cts: %s arrivals %.1f to %.1f ps after %d pad buffers" $clock $earliest $latest $count]
 }
 
-# tree balance
-# The tree builder pads every branch to its deepest gated group, but after
-# routing the clk_core registers still spread over 110 ps (run clean_a):
-# the lookup merge and row groups came 25 ps after the domain's median, the
-# response header registers at the south pins 60 ps after it, at the end of
-# a 106 um branch down the macro channel, and single registers hung on
-# trunk nets 35 ps before it. Each clock gate, then each leaf, is joined
-# by timed trial to the tree net that brings its registers nearest the
-# median of its domain, and each register on a trunk net to the best leaf
-# near it. The original net is always one of the choices.
-proc tree_root { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      return $net
+# leaf equalization
+# The tree builder's last H-tree level drives its leaf buffers over star
+# nets of up to 120 um (clean_b's placement: clknet_5_0__leaf_core_clk_regs,
+# six leaves over 118.8 um), and the leaves at their far ends came up to
+# 83 ps after their driver; together with the padding that the builder puts
+# ahead of whole gated groups, clk_core's leaves spread from 320 to 477 ps
+# at SS on placement parasitics. The tree balance of run clean_b moved
+# leaves and gates to other tree nets by timed trial, which drew clock nets
+# of up to 389 um on the global routes and widened the routed skew from
+# 113.5 to 204.1 ps, so nothing here moves a load to another net:
+# - a leaf more than 10 ps after its domain's target that sits behind more
+#   than 30 ps of wire gets a repeater half way along that wire;
+# - a leaf more than 6 ps before the target gets delay cells ahead of its
+#   leaf buffer, one a pass, each where the leaf is still short by more
+#   than 60% of the step that its last cell gave;
+# - registers hung directly on a trunk net are padded together behind one
+#   cell at their centre, since a cell ahead of the trunk's driver would
+#   delay every leaf below it.
+# The target is the 90th percentile of the domain's leaf arrivals at SS, so
+# that the few late leaves set no target for the rest. On clean_b's
+# placement this took clk_core's leaves from 320.3-476.5 ps to
+# 394.8-456.6 ps at SS and from 231-363 ps to 270-335 ps at FF with 29
+# repeaters and 974 cells (trial tPR, runs/tree_pad.rst).
+# The macros keep the early clock given above, and the controllers' own
+# registers their raw clock.
+proc leaf_times { } {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [regexp {^u_occ_} [get_full_name $pin]] } {
+      continue
     }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if { ![regexp {^BUF} [[$inst getMaster] getName]] || $input == "NULL" || [$input getNet] == "NULL" } {
-      return $net
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] == "NULL" } {
+      continue
     }
-    set net [$input getNet]
-  }
-}
-
-proc domain_root { net } {
-  while { 1 } {
-    set net [tree_root $net]
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]] } {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
-}
-
-# latest slow-corner rise arrival over a list of register clock pins, in ps
-proc pins_latest { pins } {
-  set latest ""
-  foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     dict for {key time} [::clock_arrival::edges $vertex rise max] {
       lassign $key clock corner edge
-      if { $corner == "slow" && $edge == "rise" && $clock != "clk_scan" } {
-        set time [expr { $time * 1e12 }]
-        if { $latest == "" || $time > $latest } {
-          set latest $time
-        }
-      }
-    }
-  }
-  return $latest
-}
-
-proc mean_of { values } {
-  set values [lsearch -all -inline -not -exact $values ""]
-  if { ![llength $values] } {
-    return ""
-  }
-  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
-}
-
-proc median_of { values } {
-  set values [lsort -real [lsearch -all -inline -not -exact $values ""]]
-  return [lindex $values [expr { [llength $values] / 2 }]]
-}
-
-proc driver_arrival { net } {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    return ""
-  }
-  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 0]
-}
-
-proc distance_um { iterm net } {
-  lassign [$iterm getAvgXY] - x y
-  lassign [[$net getFirstOutput] getAvgXY] - net_x net_y
-  return [ord::dbu_to_microns [expr { abs($x - $net_x) + abs($y - $net_y) }]]
-}
-
-# try an input on the candidate nets and keep the best; measure is a command
-# that returns the arrival to aim at the target
-proc join_by_trial { iterm candidates measure target } {
-  set original [$iterm getNet]
-  sta::worst_slack_cmd max
-  set best_net $original
-  set best_value [{*}$measure]
-  set first $best_value
-  foreach net $candidates {
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set value [{*}$measure]
-    if { $value != "" && abs($value - $target) < abs($best_value - $target) } {
-      set best_net $net
-      set best_value $value
-    }
-  }
-  $iterm disconnect
-  $iterm connect $best_net
-  estimate_parasitics -placement
-  return [list $best_net $first $best_value]
-}
-
-# candidate nets ranked by the arrival that they would give, from the
-# driver's arrival and 0.3 ps a micron of wire
-proc ranked_nets { iterm nets offset target count } {
-  set ranked {}
-  set current [$iterm getNet]
-  set current_distance [distance_um $iterm $current]
-  foreach net $nets {
-    if { $net == $current } {
-      continue
-    }
-    set driver_time [driver_arrival $net]
-    if { $driver_time == "" } {
-      continue
-    }
-    set distance [distance_um $iterm $net]
-    set guess [expr { $driver_time + $offset + 0.3 * ($distance - $current_distance) }]
-    lappend ranked [list [expr { abs($guess - $target) + 0.1 * $distance }] $net]
-  }
-  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr { $count - 1 }]] { lindex $entry 1 }]
-}
-
-set_case_analysis 0 [get_ports test_scan_enable]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# register clock pins by net; the macros keep the early clock given above
-set register_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [regexp {^u_occ_} [get_full_name $pin]] || [[[$iterm getInst] getMaster] isBlock] } {
-    continue
-  }
-  set net [$iterm getNet]
-  if { $net != "NULL" } {
-    dict lappend register_pins [$net getName] $pin
-  }
-}
-
-proc net_latest { register_pins name } {
-  return [pins_latest [dict get $register_pins $name]]
-}
-proc nets_mean { register_pins names } {
-  return [mean_of [lmap name $names { pins_latest [dict get $register_pins $name] }]]
-}
-
-# median arrival of each domain
-# the widest spread of leaf arrivals over the domains, in ps
-proc domain_spread { register_pins block } {
-  sta::worst_slack_cmd max
-  set times [dict create]
-  dict for {name pins} $register_pins {
-    set time [pins_latest $pins]
-    if { $time != "" } {
-      dict lappend times [[domain_root [$block findNet $name]] getName] $time
-    }
-  }
-  set widest 0.0
-  dict for {root values} $times {
-    set widest [expr { max($widest, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) }]
-  }
-  return $widest
-}
-
-proc domain_targets { register_pins block } {
-  sta::worst_slack_cmd max
-  set times [dict create]
-  dict for {name pins} $register_pins {
-    set root [[domain_root [$block findNet $name]] getName]
-    set time [pins_latest $pins]
-    if { $time != "" } {
-      dict lappend times $root $time
-    }
-  }
-  set targets [dict create]
-  dict for {root values} $times {
-    dict set targets $root [median_of $values]
-    puts [format "post_cts: domain %s, %d register nets, median %.1f ps, %.1f to %.1f ps" $root \
-      [llength $values] [median_of $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-  return $targets
-}
-set targets [domain_targets $register_pins $block]
-
-# clock gates
-set gate_tolerance 12.0
-foreach inst [$block getInsts] {
-  if { ![regexp {^ICG} [[$inst getMaster] getName]] || [regexp {^u_occ_} [$inst getName]] } {
-    continue
-  }
-  set output_net [[$inst getFirstOutput] getNet]
-  set group {}
-  foreach name [concat [list [$output_net getName]] [lmap entry [tree_nets $output_net] { [lindex $entry 0] getName }]] {
-    if { [dict exists $register_pins $name] } {
-      lappend group $name
-    }
-  }
-  if { ![llength $group] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set root [domain_root [$clock_pin getNet]]
-  set target [dict get $targets [$root getName]]
-  set mean [nets_mean $register_pins $group]
-  set clock_time [driver_arrival [$clock_pin getNet]]
-  if { $mean == "" || $clock_time == "" || abs($mean - $target) <= $gate_tolerance } {
-    continue
-  }
-  set nets {}
-  foreach entry [tree_nets $root] {
-    set net [lindex $entry 0]
-    if { ![dict exists $register_pins [$net getName]] } {
-      lappend nets $net
-    }
-  }
-  set offset [expr { $mean - $clock_time }]
-  set candidates [ranked_nets $clock_pin $nets $offset $target 2]
-  lassign [join_by_trial $clock_pin $candidates [list nets_mean $register_pins $group] $target] net before after
-  puts [format "post_cts: gate %s on %s, group mean %.1f to %.1f ps against %.1f ps" \
-    [$inst getName] [$net getName] $before $after $target]
-}
-
-# leaves, and registers on trunk nets
-# A timed trial costs a parasitics estimate of the whole level (about 20 s),
-# so the leaves move in rounds: each goes to the net that the arrival model
-# of ranked_nets picks, all are timed together, and a move that did not
-# bring its registers nearer the median is taken back. A late leaf that
-# moves up loads a trunk net and delays every leaf below it: on clean_a's
-# tree, three unrestricted rounds raised the latest leaf from 472 to 480 ps.
-# So each net takes at most one new load a round, and a round that does not
-# narrow the domain's spread is taken back whole.
-set leaf_tolerance 15.0
-set leaf_nets [dict create]
-dict for {name pins} $register_pins {
-  set net [$block findNet $name]
-  set pure 1
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]
-         && ![regexp {^clkload} [[$iterm getInst] getName]] } {
-      set pure 0
-    }
-  }
-  dict set leaf_nets $name $pure
-}
-for { set round 1 } { $round <= 3 } { incr round } {
-  set targets [domain_targets $register_pins $block]
-  set spread_before [domain_spread $register_pins $block]
-  set moves {}
-  set loaded [dict create]
-  dict for {name pins} $register_pins {
-    set net [$block findNet $name]
-    set root [tree_root $net]
-    set target [dict get $targets [[domain_root $net] getName]]
-    set latest [pins_latest $pins]
-    if { $latest == "" || abs($latest - $target) <= $leaf_tolerance } {
-      continue
-    }
-    set tree [lmap entry [tree_nets $root] { lindex $entry 0 }]
-    set driver [[$net getFirstOutput] getInst]
-    if { [dict get $leaf_nets $name] && [regexp {^BUF} [[$driver getMaster] getName]] && $net != $root } {
-      set input [$driver findITerm A]
-      set input_time [driver_arrival [$input getNet]]
-      if { $input_time == "" } {
+      if { $edge != "rise" || $clock == "clk_scan" } {
         continue
       }
-      set nets {}
-      foreach candidate $tree {
-        if { ![dict exists $register_pins [$candidate getName]] } {
-          lappend nets $candidate
-        }
-      }
-      foreach choice [ranked_nets $input $nets [expr { $latest - $input_time }] $target 3] {
-        if { ![dict exists $loaded [$choice getName]] } {
-          dict set loaded [$choice getName] 1
-          lappend moves [list $input [$input getNet] $choice [list $pins] $latest $target]
-          break
-        }
-      }
-    } elseif { ![dict get $leaf_nets $name] } {
-      set leaves {}
-      foreach candidate $tree {
-        if { [dict exists $leaf_nets [$candidate getName]] && [dict get $leaf_nets [$candidate getName]] } {
-          lappend leaves $candidate
-        }
-      }
-      foreach pin $pins {
-        set time [pins_latest [list $pin]]
-        if { $time == "" || abs($time - $target) <= $leaf_tolerance } {
-          continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        set best ""
-        foreach leaf $leaves {
-          set guess [pins_latest [lrange [dict get $register_pins [$leaf getName]] 0 0]]
-          set distance [distance_um $iterm $leaf]
-          set score [expr { abs($guess + 0.3 * $distance - $target) + 0.1 * $distance }]
-          if { $best == "" || $score < [lindex $best 0] } {
-            set best [list $score $leaf]
-          }
-        }
-        if { $best != "" && ![dict exists $loaded [[lindex $best 1] getName]] } {
-          dict set loaded [[lindex $best 1] getName] 1
-          lappend moves [list $iterm [$iterm getNet] [lindex $best 1] [list [list $pin]] $time $target]
-        }
+      set entry [list [[$iterm getNet] getName] $clock $corner]
+      set time [expr { $time * 1e12 }]
+      if { ![dict exists $found $entry] || [dict get $found $entry] < $time } {
+        dict set found $entry $time
       }
     }
   }
-  if { ![llength $moves] } {
-    break
+  return $found
+}
+
+proc percentile { values fraction } {
+  set values [lsort -real $values]
+  return [lindex $values [expr { int(([llength $values] - 1) * $fraction) }]]
+}
+
+proc times_of { times clock corner } {
+  set values {}
+  dict for {entry time} $times {
+    if { [lindex $entry 1] == $clock && [lindex $entry 2] == $corner } {
+      lappend values $time
+    }
   }
-  foreach move $moves {
-    lassign $move iterm from to
-    $iterm disconnect
-    $iterm connect $to
+  return $values
+}
+
+set leaf_pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set leaf_repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_target_fraction 0.9
+set leaf_late_tolerance 10.0
+set leaf_early_tolerance 6.0
+set leaf_wire_limit 30.0
+set_case_analysis 0 [get_ports test_scan_enable]
+estimate_parasitics -placement
+set times [leaf_times]
+set leaf_targets [dict create]
+set repeater_count 0
+foreach clock {clk_core clk_xbar} {
+  set slow [times_of $times $clock slow]
+  set fast [times_of $times $clock fast]
+  set target [percentile $slow $leaf_target_fraction]
+  dict set leaf_targets $clock $target
+  puts [format "post_cts: %s, %d leaf nets, %.1f to %.1f ps at SS and %.1f to %.1f ps at FF, target %.1f ps at SS" \
+    $clock [llength $slow] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $target]
+  dict for {entry time} $times {
+    lassign $entry name leaf_clock corner
+    if { $leaf_clock != $clock || $corner != "slow" || $time <= $target + $leaf_late_tolerance } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if { ![regexp {^BUF} [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set wire [expr { [pin_arrival "[$leaf getName]/A" 0]
+                     - [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 0] }]
+    if { $wire < $leaf_wire_limit } {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    lassign [$input getAvgXY] - leaf_x leaf_y
+    clock_cell_before [list $input] $leaf_repeater_master clkleaf_repeater_$repeater_count \
+      [expr { ($driver_x + $leaf_x) / 2 }] [expr { ($driver_y + $leaf_y) / 2 }]
+    incr repeater_count
+  }
+}
+puts "post_cts: $repeater_count repeaters half way along long leaf wires"
+estimate_parasitics -placement
+
+set pad_count 0
+set steps [dict create]
+set last [dict create]
+for { set pass 1 } { $pass <= 8 } { incr pass } {
+  set times [leaf_times]
+  set added 0
+  dict for {entry time} $times {
+    lassign $entry name clock corner
+    if { $corner != "slow" } {
+      continue
+    }
+    if { [dict exists $last $name] } {
+      dict set steps $name [expr { $time - [dict get $last $name] }]
+      dict unset last $name
+    }
+    set step [expr { [dict exists $steps $name] ? max(5.0, [dict get $steps $name]) : 20.0 }]
+    if { [dict get $leaf_targets $clock] - $time < max($leaf_early_tolerance, 0.6 * $step) } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    set registers {}
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]] } {
+        lappend registers $iterm
+      } else {
+        set trunk 1
+      }
+    }
+    if { $trunk } {
+      if { ![llength $registers] } {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      clock_cell_before $registers $leaf_pad_master clkleaf_pad_$pad_count \
+        [expr { $sum_x / [llength $registers] }] [expr { $sum_y / [llength $registers] }]
+      set new_net [[lindex $registers 0] getNet]
+      dict set last [$new_net getName] $time
+    } elseif { [regexp {^BUF} [[$leaf getMaster] getName]] } {
+      lassign [$leaf getLocation] x y
+      clock_cell_before [list [$leaf findITerm A]] $leaf_pad_master clkleaf_pad_$pad_count $x $y
+      dict set last $name $time
+    } else {
+      continue
+    }
+    incr pad_count
+    incr added
   }
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set kept 0
-  set undone 0
-  foreach move $moves {
-    lassign $move iterm from to pins before target
-    set after [pins_latest [lindex $pins 0]]
-    if { $after == "" || abs($after - $target) >= abs($before - $target) } {
-      $iterm disconnect
-      $iterm connect $from
-      incr undone
-    } else {
-      incr kept
-    }
-  }
-  if { $undone } {
-    estimate_parasitics -placement
-  }
-  set spread_after [domain_spread $register_pins $block]
-  if { $spread_after >= $spread_before } {
-    foreach move $moves {
-      lassign $move iterm from
-      if { [$iterm getNet] != $from } {
-        $iterm disconnect
-        $iterm connect $from
-      }
-    }
-    estimate_parasitics -placement
-    puts [format "post_cts: balance round %d taken back, spread %.1f ps against %.1f ps" $round $spread_after $spread_before]
+  puts "post_cts: leaf padding pass $pass, $added cells"
+  if { !$added } {
     break
   }
-  puts [format "post_cts: balance round %d, %d of %d moves kept, spread %.1f to %.1f ps" \
-    $round $kept [llength $moves] $spread_before $spread_after]
 }
-set targets [domain_targets $register_pins $block]
+set times [leaf_times]
+foreach clock {clk_core clk_xbar} {
+  foreach corner {slow fast} {
+    set values [times_of $times $clock $corner]
+    puts [format "post_cts: %s leaves at %s after %d pad cells: %.1f to %.1f ps" $clock $corner $pad_count \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
 unset_case_analysis [get_ports test_scan_enable]
 
 # arrival range of each gated group and of the free registers

@@ -50,7 +50,10 @@ failing test.
 
 Figures are from run clean_b unless the row says otherwise
 (runs/clean_b.rst), `make signoff NUM_CORES=8` in a clean clone of commit
-45aab10.
+45aab10. The flow at the head of main differs from that run's in the
+clock tree stage (flow/post_cts.tcl, leaf equalization in place of the tree
+balance), which has been run only through global routing
+(runs/tree_pad.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -97,7 +100,14 @@ Open (signoff/pending):
   (route_e, clean_a), and the tree balance after the tree (clean_b, which
   made clk_core's routed skew worse, 113.5 to 204.1 ps). The controller
   takes about 110 ps and one branch into the response band takes a 100 ps
-  stage that does not shrink at FF.
+  stage that does not shrink at FF. A fifth attempt, leaf equalization
+  (repeaters on late leaves' long wires, delay cells ahead of early
+  leaves, no load moved to another net), replaces the tree balance in the
+  flow's tree stage since this release. On clean_b's placement it spread
+  clk_core's registers over 101.4 ps at SS and 74.7 ps at FF on the global
+  routes, against 198.3 and 171.3 ps for clean_b's tree there, with 2,343
+  fewer hold cells (runs/tree_pad.rst, trial tF). It has not been routed
+  or signed off, and the equalized tree is later than the window.
 - Routing: one M3 spacing violation at a pin of the tag SRAM.
 - Slew: 6 clock buffer inputs over 320 ps at SS, worst 410.7 ps.
 - The ECO on the detailed-routed database is not a stage of make.
