@@ -36,3 +36,4 @@ eco_clean_b,2026-12-25,8314d9c,ECO on the global routes (setup +11.1 after its r
 clean_b,2026-12-25,45aab10,make signoff from a clean clone (23179 s; 1 router violation),-237.4,,-7022,-15.4,3,1,9826.6,72319
 route_eco_r,2026-12-25,d3e7435,ECO on clean_b's routed database (repairs; routing ended by the out-of-memory killer),10.0,,,10.0,,,,
 grt_tF,2026-12-25,db43dca,global route of leaf equalization at the 97th percentile on clean_b's placement (9149 tree-stage hold cells),-279.3,,-2105.5,-42.0,2,,,70816
+grt_tree1,2026-12-25,db43dca,global route of leaf equalization at the 90th percentile on clean_b's placement (8327 tree-stage hold cells),-230.2,,-1737.1,-38.6,2,,,69429

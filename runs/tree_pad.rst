@@ -145,37 +145,41 @@ slack. Tree-stage figures are from the stage's log.
    * - global routing: overflow, wire length
      - 3, 1,008,474 um
      - 2, 1,004,768 um
-     - TREE1_GRT
+     - 2, 1,002,023 um
    * - clk_core registers, SS, global routes
      - 296.3 to 494.6 ps (198.3)
      - 347.9 to 449.3 ps (101.4)
-     - TREE1_SS
+     - 346.3 to 439.5 ps (93.2)
    * - clk_core registers, FF, global routes
      - 194.9 to 366.2 ps (171.3)
      - 241.3 to 316.0 ps (74.7)
-     - TREE1_FF
+     - 235.2 to 304.5 ps (69.3)
    * - clk_xbar registers, SS, global routes
      - 330.4 to 350.1 ps (19.7)
      - 340.7 to 362.4 ps (21.6)
-     - TREE1_XBAR
+     - 336.0 to 362.1 ps (26.1)
    * - worst setup, worst hold, before the ECO
      - -351.4 ps, -107.9 ps
      - -279.3 ps, -42.0 ps
-     - TREE1_SLACK
+     - -230.2 ps, -38.6 ps
    * - hold endpoints below 0 ps
      - 1,597
      - 625
-     - TREE1_HOLD
+     - 754
    * - instances, of them hold cells and clock tree cells
      - 71,659: 11,492 and 1,362
      - 70,816: 9,149 and 2,861
-     - TREE1_CELLS
+     - 69,429: 8,327 and 2,296 (927 of them leaf cells)
 
 On the global routes the clk_core registers' spread halved at both corners
-against clean_b (198.3 to 101.4 ps at SS, 171.3 to 74.7 ps at FF), the
-worst hold miss before the ECO fell from 107.9 to 42.0 ps and the endpoints
-missing hold from 1,597 to 625, with 2,343 fewer hold cells from the tree
-stage. The skew is still over 80 ps at SS, and the window is not met: the
+against clean_b (198.3 to 101.4 ps at SS and 171.3 to 74.7 ps at FF in tF,
+93.2 and 69.3 ps in tree1), the worst hold miss before the ECO fell from
+107.9 to 42.0 and 38.6 ps, and the tree stage put in 2,343 (tF) and 3,165
+(tree1) fewer hold cells. Setup before the ECO was -230.2 ps in tree1
+against -351.4 ps in clean_b. The make target of tree1's tree stage
+returned 2 after writing its database (its log had been renamed by a
+second, stopped run of the same variant), so its global routing was
+started by hand from that database. The skew is still over 80 ps at SS, and the window is not met: the
 target sits at the 90th or 97th percentile of leaves that the builder
 already put at 320 to 477 ps, so the equalized tree is later than the
 window's 350 ps. The latest registers remain the west end of the

@@ -103,11 +103,13 @@ Open (signoff/pending):
   stage that does not shrink at FF. A fifth attempt, leaf equalization
   (repeaters on late leaves' long wires, delay cells ahead of early
   leaves, no load moved to another net), replaces the tree balance in the
-  flow's tree stage since this release. On clean_b's placement it spread
-  clk_core's registers over 101.4 ps at SS and 74.7 ps at FF on the global
-  routes, against 198.3 and 171.3 ps for clean_b's tree there, with 2,343
-  fewer hold cells (runs/tree_pad.rst, trial tF). It has not been routed
-  or signed off, and the equalized tree is later than the window.
+  flow's tree stage since this release. On clean_b's placement, with the
+  stage as committed (run tree1), it spread clk_core's registers over
+  93.2 ps at SS and 69.3 ps at FF on the global routes, against 198.3 and
+  171.3 ps for clean_b's tree there, with 3,165 fewer hold cells and setup
+  at -230.2 ps before the ECO against -351.4 ps (runs/tree_pad.rst). It has
+  not been routed or signed off, and the equalized tree is later than the
+  window.
 - Routing: one M3 spacing violation at a pin of the tag SRAM.
 - Slew: 6 clock buffer inputs over 320 ps at SS, worst 410.7 ps.
 - The ECO on the detailed-routed database is not a stage of make.
