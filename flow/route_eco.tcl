@@ -106,6 +106,52 @@ proc add_cell_nets { reroute_name inst } {
   }
 }
 
+# Holds a kept net for the router: its wires become special wires of the
+# same shapes, which the router takes as fixed, and the net becomes special.
+# The detached wire stays in the block and is given back by release_net.
+proc hold_net { net } {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set count 0
+  $path_itr begin $wire
+  while { [$path_itr getNextPath $path] } {
+    while { [$path_itr getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr { [$box xMin] - [$via_box xMin] }] \
+          [expr { [$box yMin] - [$via_box yMin] }] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return [list $net $wire $count]
+}
+
+# gives a held net its wire back and takes the special wires off
+proc release_net { held } {
+  lassign $held net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
 # routed parasitics
 define_process_corner -ext_model_index 0 X
 set start [clock seconds]
@@ -300,6 +346,7 @@ global_route -end_incremental
 set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "changed" }]
 set moved_guides 0
 set unwired 0
+set held {}
 set guides_after [guide_state $block]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -324,6 +371,8 @@ foreach net [$block getNets] {
   }
   if { $reroute_mode == "changed" } {
     $net clearGuides
+  } elseif { $reroute_mode == "held" } {
+    lappend held [hold_net $net]
   } elseif { $reroute_mode == "full" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -331,12 +380,34 @@ foreach net [$block getNets] {
 puts "route_eco: the incremental global routing moved the guides of $moved_guides kept nets\
   and left $unwired more without wires; [dict size $reroute] nets are routed"
 puts "route_eco: reroute $reroute_mode"
+if { $reroute_mode == "held" } {
+  set shapes 0
+  foreach entry $held {
+    incr shapes [lindex $entry 2]
+  }
+  puts "route_eco: [llength $held] kept nets held as special wires, $shapes shapes"
+}
 
 # detailed routing
+# With held nets, the router stopped with signal 11 in
+# dbITerm::setAccessPoint while it wrote its access points back (small test
+# block); with the access points of the earlier routing taken out of the
+# database first, it ended clean. The router computes them again.
+if { $reroute_mode == "held" } {
+  set access_points 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr access_points
+  }
+  puts "route_eco: $access_points access points of the earlier routing taken out"
+}
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 puts "route_eco: detailed routing took [expr { [clock seconds] - $start }] s"
 set violations [detailed_route_num_drvs]
+foreach entry $held {
+  release_net $entry
+}
 puts "route_eco: router violations $violations"
 if { $violations > 0 } {
   error "route_eco: detailed routing left $violations violations"
