@@ -106,5 +106,100 @@ it at 17:04 UTC (``Out of memory: Killed process ... (openroad.bin)
 anon-rss:28387964kB``), with clean_b's sign-off running beside it. Whether
 the
 routing ends clean on the level, and the slack after extraction, are not
-known. The stage is therefore not part of ``make`` yet (flow/config.mk does
-not set ``PRE_FILLCELL_TCL``), and its test block's failures above stand.
+known.
+
+Second try on the level: kept nets keep their wires and guides
+---------------------------------------------------------------
+
+Run route_eco_all ran the same stage at c6fc8d9 on the same database of
+run clean_b as flow variant re, with ``ROUTE_ECO_REROUTE = all`` and eight
+threads, from 00:41 UTC on 2026-12-26 beside the synthesis and placement
+of another run. The repairs gave the same lines as above (extraction 161 s,
+setup +10.0 ps and hold +10.0 ps on the estimates, 1,036 cells and 9,641
+nets). The router then took the guides of every net: pin access took
+7 min 53 s, it read 785,011 guides, and track assignment placed 330,260
+vertical and 248,989 horizontal wires, that is, all nets again. Ten
+minutes into its first pass it reported 1,102,298 violations at 30% of
+the pass, with a resident size of 36.4 GB, and it was stopped there. The
+figures fit a router that routes every net with guides again and meets
+the kept wires as obstacles, as on the small block; the router's source
+was not read to confirm it. This mode does not route only the changed
+nets on this version.
+
+The run with ``ROUTE_ECO_REROUTE = changed`` was started again on the same
+database at c6fc8d9 as the same variant (run route_eco_changed, eight
+threads, 01:18 UTC). The same repairs and the same 9,641 nets went to the
+router, which read 181,974 guides this time. It reported 1,104,357
+violations at 30% of its first pass and the same at 40%, at 35.8 GB, and
+it was stopped 46 minutes in. The router's markers in that pass name 44
+nets, none of them among the nets to reroute: the kept nets, which lost
+only their guides, are what the router breaks.
+
+Kept nets held as special wires
+-------------------------------
+
+The router takes the wires of special nets as fixed and routes no special
+net. With ``ROUTE_ECO_REROUTE = held`` the stage therefore turns each kept
+net into a special net for the routing: each of its wire shapes becomes a
+special wire box of the same layer and size (vias at the same origin),
+its wire is detached from it and kept in the block, and its guides are
+cleared. After the routing, each held net loses the special boxes, is a
+signal net again, and gets its wire back. Run on the small block
+(platform gcd design, the same repairs: 18 cells changed, 270 nets
+routed, 182 nets held with 1,547 shapes), the router ended its passes with
+77, 9, 10 and 0 violations, and then stopped with signal 11 in
+``dbITerm::setAccessPoint``, where it writes its pin access points back to
+the database. Two other tries of the same round: with
+``-no_pin_access`` the router stopped on ``[ERROR DRT-0218] Guide is not
+connected to design`` for every rerouted net; with the kept nets not
+made special it ended with 0 violations, but it then need not treat
+their wires as fixed, so that mode was not taken. With the access points
+of the earlier routing taken out of the database before the router
+starts (2,157 on the block), the held round ended with 0 violations in
+89 s and the stage completed: every one of the 442 signal nets of two or
+more pins has a wire, no signal net is left special, and timing after
+extraction was within 1.6 ps of the estimates (hold at SS +9.7 ps against
++10.1). The stage's default mode stays ``changed`` until the held mode
+has routed the level.
+
+On the level, the held mode ran at 024fb15 on run clean_b's routed
+database as flow variant rh (run route_eco_held_cb, three threads, from
+02:07 UTC), beside the detailed routing of another run. The repairs gave
+the same lines as above; 66,245 kept nets were held with 1,203,283 shapes,
+and 27,074 access points were taken out. Pin access took most of the
+first 40 minutes on three threads; the router then stood at 10% of its
+first pass with no violation, at 18.0 GB, when the kernel's out-of-memory
+killer ended it (peak 20.4 GB; the route beside it held 28 to 30 GB).
+Whether the held mode routes the level clean is not known yet.
+
+The held mode was then run at 024fb15 on run clean_c's routed database
+(0 router violations; runs/clean_c.rst) as flow variant ce (run
+route_eco_clean_c, eight threads at the lowest scheduling priority, from
+04:26 UTC, beside clean_c's final report and sign-off). Its lines:
+
+.. code-block:: text
+
+   route_eco: extraction took 170 s
+   route_eco: routed, slow corner: setup -163.7 ps, hold -11.9 ps
+   route_eco: routed, fast corner: setup 166.1 ps, hold -16.2 ps
+   route_eco: routed: 34 slew and 0 capacitance violations
+   route_eco: after the repairs, on estimates for the changed nets, slow corner: setup 10.7 ps, hold 16.2 ps
+   route_eco: after the repairs, on estimates for the changed nets, fast corner: setup 196.7 ps, hold 10.0 ps
+   route_eco: after the repairs, on estimates for the changed nets: 0 slew and 0 capacitance violations
+   route_eco: 967 cells added, resized or moved
+   route_eco: 8445 nets to reroute: 1918 changed, 5835 beside changed cells, 692 crossing them
+   route_eco: the incremental global routing moved the guides of 41 kept nets and left 113 more without wires; 8599 nets are routed
+   route_eco: 62926 kept nets held as special wires, 1135627 shapes
+   route_eco: 27026 access points of the earlier routing taken out
+
+The repairs took the final report's -163.7 ps at SS to +10.7 ps on
+estimates and removed the 34 slew misses, which are the scan-enable pins
+that the sign-off names. The router then reported 4,690 violations at 30% of
+its first pass and 8,724 at 60%, and the kernel's out-of-memory killer
+ended it 35 min 41 s in, at 30.5 GB, while the sign-off ran beside it. The
+held mode needs about as much memory on the level as a whole detailed
+routing, so it has to run alone; its routed slack and violations are not
+known.
+
+The stage is therefore not part of ``make`` yet (flow/config.mk does not
+set ``PRE_FILLCELL_TCL``), and its test block's failures above stand.

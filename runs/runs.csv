@@ -37,3 +37,12 @@ clean_b,2026-12-25,45aab10,make signoff from a clean clone (23179 s; 1 router vi
 route_eco_r,2026-12-25,d3e7435,ECO on clean_b's routed database (repairs; routing ended by the out-of-memory killer),10.0,,,10.0,,,,
 grt_tF,2026-12-25,db43dca,global route of leaf equalization at the 97th percentile on clean_b's placement (9149 tree-stage hold cells),-279.3,,-2105.5,-42.0,2,,,70816
 grt_tree1,2026-12-25,db43dca,global route of leaf equalization at the 90th percentile on clean_b's placement (8327 tree-stage hold cells),-230.2,,-1737.1,-38.6,2,,,69429
+route_eco_all,2026-12-26,c6fc8d9,ECO on clean_b's routed database with kept nets' guides (router stopped at 30% of its first pass with 1102298 violations),10.0,,,10.0,,,,
+route_eco_changed,2026-12-26,c6fc8d9,ECO on clean_b's routed database with kept nets' guides cleared (router stopped at 40% of its first pass with 1104357 violations),10.0,,,10.0,,,,
+gcd_route_eco_held,2026-12-26,024fb15,ECO on the platform's gcd test block with kept nets held as special wires (270 nets routed; 0 router violations),,,,9.7,,0,,
+route_eco_held_cb,2026-12-26,024fb15,ECO on clean_b's routed database with kept nets held as special wires (ended by the out-of-memory killer at 10% of the router's first pass; 0 violations until then),10.0,,,10.0,,,,
+cts_clean_c,2026-12-26,c6fc8d9,clock tree with leaf equalization and repair (8327 hold buffers),-2.4,,,-6.7,,,,
+grt_clean_c,2026-12-26,c6fc8d9,global route,-319.5,,,,0,,,
+eco_clean_c,2026-12-26,c6fc8d9,ECO on the global routes (setup +10.6 after its repair; 1425 hold cells),-140.9,,,-13.3,,,,
+clean_c,2026-12-26,c6fc8d9,make signoff NUM_CORES=12 from a clean clone (18888 s; 0 router violations),-172.2,,-1892,-16.2,0,0,9586.6,67815
+route_eco_clean_c,2026-12-26,024fb15,ECO on clean_c's routed database with kept nets held as special wires (repairs; routing ended by the out-of-memory killer at 60% of its first pass),10.7,,,10.0,,,,

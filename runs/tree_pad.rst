@@ -205,3 +205,15 @@ the sign-off and check_targets were not run on tF or tree1, so their
 routed skew, insertion, port register spread and slack are not known.
 This is the fifth attempt at the tree's skew and window, and it is judged
 here only on the global routes.
+
+Routed in run clean_c
+---------------------
+
+Run clean_c (runs/clean_c.rst), a clean build of c6fc8d9, routed this
+tree stage for the first time, on the same placement as clean_b. On the
+routed database scripts/check_targets.tcl gave clk_core a skew of
+156.1 ps (clean_b 204.1) and insertion of 253.0 to 409.1 ps, and the port
+registers a worst of +54.7 ps from the domain mean, 217 of 2,400 outside
+30 ps (clean_b +91.0 ps, 518). The sign-off's port check found 2 of 1,760
+registers over its 50 ps (clean_b 280). The skew and the window stay
+missed.

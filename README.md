@@ -18,8 +18,8 @@ This is release 1.0 (doc/release_notes.rst). The level is not signed off.
 
 ![Routed layout](runs/selayar_pme_layout.png)
 
-The picture is the routed database of run clean_b (a clean build of the
-release's flow at commit 45aab10), drawn by flow/images.tcl and scaled to
+The picture is the routed database of run clean_c (a clean build of
+commit c6fc8d9), drawn by flow/images.tcl and scaled to
 652 pixels with ImageMagick: the macro field in the south, the tag and
 descriptor SRAMs with the two bitmap register files in the south-west, the
 line buffer pair and, 4.27 um above it, the mirror pair around their
@@ -29,94 +29,103 @@ the width.
 
 ## Status
 
-The level is not signed off. The whole `signoff run` on the routed
-database of run clean_b ends SIGNOFF FAIL (runs/clean_b.rst): 23 checks
-pass, routing fails on one violation, and slack, clocks, electrical and
-the figure record are open. The record has since been renewed from the same
-database by `signoff run --record` (runs/clean_b.rst, Figure record). Setup
-misses by 237.4 ps at SS on the response
-port inputs, where the hold cells of the ECO cost the setup that the
-lookup change had won. The clock tree misses its skew and window. One
-router violation remains at a pin of the tag SRAM. LVS, equivalence, DRC,
-gate simulation on the final netlist, power, static IR drop, bench,
-coverage and mutants pass. The level builds from a clean clone to GDS and
-through the sign-off with `make signoff` in 6 h 26 min (23,179 s, run
-clean_b), and the target exits non-zero while misses stand.
+The level is not signed off. The whole `signoff run` of `make signoff` on
+the routed database of run clean_c, a clean build of commit c6fc8d9, ends
+SIGNOFF FAIL (runs/clean_c.rst): 23 checks pass; routing fails only
+because its pending row from clean_b had nothing left to cover (the row
+is removed), the figure record fails because runs/signoff.csv still holds
+clean_b's figures, and slack, clocks and electrical are open. Setup misses by 172.2 ps at SS on 55
+endpoints, all response port inputs behind the hold cells of the ECO on
+the global routes; hold misses by 12.3 ps at FF on 58 endpoints at the
+same registers; 34 scan-enable pins of the response band are over the
+slew limit by up to 37.4 ps. The detailed router ended with 0 violations,
+and LVS, equivalence, DRC, gate simulation on the final netlist,
+power, static IR drop, bench, coverage and mutants pass. The clock tree
+misses its skew and window (clk_core skew 156.1 ps, insertion 253.0 to
+409.1 ps). The level builds from a clean clone
+to GDS and through the sign-off with `make signoff NUM_CORES=12` in
+5 h 15 min (18,888 s, run clean_c), and the target exits non-zero while misses stand.
+
+The ECO on the detailed-routed database (flow/route_eco.tcl) repaired run
+clean_c's routed database to +10.7 ps of setup at SS and +10.0 ps of hold
+at FF on estimates, with no slew violation left; its routing of the
+changed nets was ended by the out-of-memory killer at 60% of the router's
+first pass, beside the sign-off, and the stage is not yet part of `make`
+(runs/route_eco.rst).
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
 DR-22). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Figures are from run clean_b unless the row says otherwise
-(runs/clean_b.rst), `make signoff NUM_CORES=8` in a clean clone of commit
-45aab10. The flow at the head of main differs from that run's in the
-clock tree stage (flow/post_cts.tcl, leaf equalization in place of the tree
-balance), which has been run only through global routing
-(runs/tree_pad.rst).
+Figures are from run clean_c unless the row says otherwise
+(runs/clean_c.rst), `make signoff NUM_CORES=12` in a clean clone of commit
+c6fc8d9. The flow at the head of main differs from that run's only in
+flow/route_eco.tcl, which `make` does not run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,270 in clean_b | synth_8ch, 46d5bf2 |
+| cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items) | signoff coverage, mutants |
-| setup | 0 ps at SS | -237.4 ps at SS, 126 endpoints, `rsp_in_data[434]` to `u_response.port_data_q[434]` | signoff slack |
-| hold | 0 ps at SS and FF | -15.4 ps at FF, 54 endpoints (41 in shift), `u_response.copy_data_q[64]` to the line buffer SRAM | signoff slack |
-| global route overflow | 0 | 3 | clean_b |
-| detailed route, DRC | no violations | 1 router violation (M3 spacing at a tag SRAM pin); DRC 3 of 3 items | signoff routing, drc |
-| starting utilization | 52% | 51.9% (60% at the end) | clean_b floorplan |
+| setup | 0 ps at SS | -172.2 ps at SS, 55 endpoints, `rsp_in_data[168]` to `u_response.port_data_q[168]` | signoff slack |
+| hold | 0 ps at SS and FF | -12.3 ps at FF, 58 endpoints (48 in shift, 3 at SS), `rsp_in_data[408]` to `u_response.port_data_q[408]` | signoff slack |
+| global route overflow | 0 | 0 | clean_c |
+| detailed route, DRC | no violations | 0 router violations after 18 passes; DRC 3 of 3 items | signoff routing, drc |
+| starting utilization | 52% | 51.9% (60% at the end) | clean_c floorplan |
 | outline | north-south 1.25 x east-west, die at most 34,400 um2 | 165.73 x 207.17 um, 34,335 um2 | signoff figures |
 | scan chains | 24, lengths within 5%, shift through each | 24 of 524 to 525 flops, one lockup latch; all 24 shift on the final netlist | scan_shift_sim, check_targets |
-| SLVT share | at most 32% of cells | 6.8% (4,904 of 72,319 cells) | check_targets |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 230.3 to 434.4 ps, clk_xbar 264.4 to 298.6 ps | check_targets |
-| skew | at most 80 ps a domain | clk_core 204.1 ps, clk_xbar 34.2 ps | check_targets |
-| port registers | within 30 ps of the domain mean | up to +91.0 ps, 518 of 2,400 outside; sign-off 90.0 ps against its 50 ps (280 registers) | check_targets, signoff clocks |
+| SLVT share | at most 32% of cells | 8.6% (5,843 of 67,815 cells) | check_targets |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.0 to 409.1 ps (mean 333.9), clk_xbar 268.2 to 305.5 ps | check_targets |
+| skew | at most 80 ps a domain | clk_core 156.1 ps, clk_xbar 37.2 ps | check_targets |
+| port registers | within 30 ps of the domain mean | up to +54.7 ps, 217 of 2,400 outside; sign-off 54.1 ps against its 50 ps (2 registers) | check_targets, signoff clocks |
 | clock pin slew | at most 60 ps at TT (sign-off) | passes | signoff clocks |
-| slew | at most 320 ps | 6 pins over at SS, worst `clkbuf_macro_1/A` 410.7 ps, all on clock buffer inputs | signoff electrical |
+| slew | at most 320 ps | 34 pins over at SS (25 at TT, 33 at FF), worst `u_response.copy_data_q[160]/SE` 357.4 ps, all scan-enable pins of the response band | signoff electrical |
 | static IR drop | at most 3% | 2.76% (VSS, 19.3 mV), VDD 2.13% | signoff ir |
-| power | (figure) | 87.5 mW on the workload window at TT | signoff power |
+| power | (figure) | 88.1 mW on the workload window at TT | signoff power |
 
 Closed: specification and review table, both protocol models (`make
 model`, rerun on this machine for the release), the clock controller
 testbench on the RTL and on the final netlist's controller cells, the
 top-level testbench with its reference model, coverage and mutants over
 their bars, the four-state run from reset, the floorplan and outline, LVS,
-equivalence, DRC, gate simulation of the final netlist, power and static IR
-drop, the scan shift of every chain on the final netlist, the hand-off
+routing with 0 router violations, equivalence, DRC, gate simulation of the
+final netlist, power and static IR drop, the scan shift of every chain on the final netlist, the hand-off
 views with `make handoff`, and `make signoff` from a clean clone with its
 wall time.
 
 Open (signoff/pending):
-- Setup at SS: -237.4 ps on 126 endpoints, all response port inputs. The
-  ECO on the global routes reached +11.1 ps, then put in 3,500 hold cells
-  for the response port registers, which are clocked up to 114 ps after the
-  reference register at FF on the global routes, through one 100 ps stage
-  of the tree
-  (runs/clean_b.rst). Hold at FF: -15.4 ps on 54 endpoints.
-- Clock tree: clk_core skew 204.1 ps and insertion 230.3 to 434.4 ps,
-  clk_xbar from 264.4 ps, port registers up to +91.0 ps. Four attempts
-  have missed the skew and window: SLVT gates and multiplexer with root
+- Setup at SS: -172.2 ps on 55 endpoints, all response port inputs. The
+  ECO on the global routes reached +10.6 ps, then put in 1,425 hold cells
+  (3,500 in clean_b), up to six a bit, for the response port registers,
+  which are clocked later than the inputs' reference register at FF; after
+  routing those cells cost more than their estimate (runs/clean_c.rst).
+  Hold at FF: -12.3 ps on 58 endpoints at the same registers.
+- Clock tree: clk_core skew 156.1 ps (clean_b 204.1) and insertion 253.0
+  to 409.1 ps, clk_xbar from 268.2 ps, port registers up to +54.7 ps from
+  the domain mean, 217 of 2,400 outside 30 ps (sign-off: 2 over its 50 ps,
+  +54.1 ps at SS, against 280 in clean_b). Four attempts before this release
+  missed the skew and window: SLVT gates and multiplexer with root
   padding, gate cloning, clock wires estimated at the platform's values
-  (route_e, clean_a), and the tree balance after the tree (clean_b, which
-  made clk_core's routed skew worse, 113.5 to 204.1 ps). The controller
-  takes about 110 ps and one branch into the response band takes a 100 ps
-  stage that does not shrink at FF. A fifth attempt, leaf equalization
-  (repeaters on late leaves' long wires, delay cells ahead of early
-  leaves, no load moved to another net), replaces the tree balance in the
-  flow's tree stage since this release. On clean_b's placement, with the
-  stage as committed (run tree1), it spread clk_core's registers over
-  93.2 ps at SS and 69.3 ps at FF on the global routes, against 198.3 and
-  171.3 ps for clean_b's tree there, with 3,165 fewer hold cells and setup
-  at -230.2 ps before the ECO against -351.4 ps (runs/tree_pad.rst). It has
-  not been routed or signed off, and the equalized tree is later than the
-  window.
-- Routing: one M3 spacing violation at a pin of the tag SRAM.
-- Slew: 6 clock buffer inputs over 320 ps at SS, worst 410.7 ps.
-- The ECO on the detailed-routed database is not a stage of make.
-  flow/route_eco.tcl repaired clean_b's routed database to +10.0 ps of
-  setup on estimates, and its routing of the changed nets was ended by the
-  out-of-memory killer; on a small block that routing broke kept nets
-  (runs/route_eco.rst).
+  (route_e, clean_a), and the tree balance after the tree (clean_b). The
+  fifth, leaf equalization (runs/tree_pad.rst), is the tree of clean_c:
+  35 repeaters on late leaves' long wires and 892 delay cells ahead of
+  early leaves, with 8,327 hold cells at the tree stage against 11,492.
+- Slew: 34 scan-enable pins of the response band over 320 ps at SS, worst
+  357.4 ps, on net11323 (81 loads behind one BUFx10 of the placement's
+  repair). The ECO on the routed database removed every slew violation on
+  estimates (runs/route_eco.rst).
+- Figure record: runs/signoff.csv holds clean_b's figures, and clean_c's
+  cell area, setup and wire length lie outside their bands; no
+  `signoff run --record` has been made on clean_c's database.
+- The ECO on the detailed-routed database is not a stage of make. Its
+  modes that kept wires as normal nets broke them in the router (over a
+  million violations in its first pass on clean_b's database). A held
+  mode, which turns kept nets into special nets of the same shapes for the
+  routing, routed a small block clean; on the level it was ended by the
+  out-of-memory killer beside another route, and on clean_c's database
+  beside the sign-off (30.5 GB at 60% of the first pass); it has to run
+  alone (runs/route_eco.rst).
 - The Icarus run of the clock controller bench on the final netlist fails
   one check, an unknown clock output from 28 to 32 ns after power-up
   (runs/exit_criteria.rst).
@@ -136,7 +145,7 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run clean_b's database.
+run clean_b's database; they were not written again from clean_c's.
 
 ## Tests
 
