@@ -185,8 +185,14 @@ report misses.
 Not read or not run
 -------------------
 
-No ``signoff run --record`` and no ``make handoff`` were made on this
-database; the committed handoff/ files are still clean_b's. The ECO on the
+No ``signoff run --record`` was made on this database. ``make handoff
+NUM_CORES=6 HANDOFF_RESULTS=<this run's results>`` at 9962eeb wrote the
+hand-off views from it in 17 minutes, beside a CI run on eight threads
+(manifest: ``scripts at commit 9962eeb-dirty``, dirty because the target
+rewrites the committed handoff/ files as it runs). The SDC files changed
+in the mean clock arrivals and the port delays that follow them (clk_core
+342.6 ps at SS and 219.9 ps at FF, against 331.4 and 213.5 for clean_b);
+the pin table changed only in its header. The ECO on the
 routed database (runs/route_eco.rst) ran on a copy of this database as
 flow variant ce; its repairs reached +10.7 ps of setup on estimates, and
 its routing was ended by the out-of-memory killer beside this run's

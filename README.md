@@ -145,7 +145,7 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run clean_b's database; they were not written again from clean_c's.
+run clean_c's database (scripts at commit 9962eeb).
 
 ## Tests
 
