@@ -187,7 +187,7 @@ Not read or not run
 
 No ``signoff run --record`` was made on this database. ``make handoff
 NUM_CORES=6 HANDOFF_RESULTS=<this run's results>`` at 9962eeb wrote the
-hand-off views from it in 17 minutes, beside a CI run on eight threads
+hand-off views from it in 13 minutes, beside a CI run on eight threads
 (manifest: ``scripts at commit 9962eeb-dirty``, dirty because the target
 rewrites the committed handoff/ files as it runs). The SDC files changed
 in the mean clock arrivals and the port delays that follow them (clk_core
