@@ -93,5 +93,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export ECO_TCL              = $(PROJECT_DIR)/flow/eco.tcl
 
+# the ECO on the detailed-routed database (flow/route_eco.tcl): the clock
+# step and the repairs on the extracted routes, new hold cells moved beside
+# their loads, then, with ROUTE_ECO_REROUTE = full, a detailed routing of
+# the whole block along the kept and the new guides; the stage fails while
+# router violations remain
+export PRE_FILLCELL_TCL        = $(PROJECT_DIR)/flow/route_eco.tcl
+export ROUTE_ECO_REROUTE      ?= full
+export ROUTE_ECO_HOLD_AT_LOAD ?= 1
+
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,4 +1,5 @@
-# sourced as PRE_FILLCELL_TCL of a flow variant; not yet a stage of make
+# the ECO on the detailed-routed database; flow/config.mk sources it as
+# PRE_FILLCELL_TCL, ahead of the fill cells
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -153,6 +154,9 @@ proc release_net { held } {
 }
 
 # routed parasitics
+# The extraction drops the router's patch wires from the database. With
+# ROUTE_ECO_REROUTE = full every net is routed again below, and the router
+# makes its patches again; the kept nets of the other modes lose theirs.
 define_process_corner -ext_model_index 0 X
 set start [clock seconds]
 read_routed_parasitics $spef
@@ -489,9 +493,93 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 10 -verbose
 puts "route_eco: hold repair took [expr { [clock seconds] - $start }] s"
 eco_report "after the repairs, on estimates for the changed nets"
-if { [info exists ::env(ROUTE_ECO_DRY_RUN)] && $::env(ROUTE_ECO_DRY_RUN) } {
-  # for trials: the stage ends here and writes nothing
-  error "route_eco: dry run, stopped after the repairs"
+
+# estimates again for the nets of every cell that is new, resized or moved
+proc estimate_changed_nets { block cells_before } {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == \
+           [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    est::estimate_parasitic_net [get_nets [string map {\\ ""} $name]]
+  }
+  # the timer keeps its delays until told that the parasitics changed
+  sta::delays_invalid
+  return [dict size $nets]
+}
+
+# Hold cells beside their loads (ROUTE_ECO_HOLD_AT_LOAD = 1). On run
+# clean_c's routed database the hold repair put the cells of 43 response
+# port inputs, whose wires cross the macro field from the south edge to the
+# response band at y = 103 to 110 um, where legalization then found free
+# sites only at x = 128 um, y = 51 to 55 um, up to 30 um off their paths;
+# after the whole reroute each of those HB1xp67 cells drove 20 to 25 fF,
+# with slews up to 537 ps at SS (run route_eco_cg). Placement estimates
+# gave such a net 13.3 fF where the routing gave 22.5. With the option, each
+# new hold cell more than 10 um from its one load is moved onto that load,
+# so that legalization sets it beside the load and the long wire keeps its
+# driver, and the repairs run again on the new estimates, up to four
+# rounds, until no new hold cell is far from its load.
+proc hold_cells_to_loads { block cells_before } {
+  set far [ord::microns_to_dbu 10.0]
+  set moves 0
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      if { [dict exists $cells_before [$inst getName]] || [[$inst getMaster] getName] != "HB1xp67_ASAP7_75t_R" } {
+        continue
+      }
+      set out [$inst getFirstOutput]
+      if { $out == "NULL" || [$out getNet] == "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$out getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if { [llength $loads] != 1 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [[lindex $loads 0] getLocation] load_x load_y
+      if { abs($x - $load_x) + abs($y - $load_y) > $far } {
+        $inst setLocation $load_x $load_y
+        incr moved_now
+      }
+    }
+    incr moves $moved_now
+    if { $moved_now == 0 } {
+      break
+    }
+  }
+  return $moves
+}
+if { [info exists ::env(ROUTE_ECO_HOLD_AT_LOAD)] && $::env(ROUTE_ECO_HOLD_AT_LOAD) } {
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set moves [hold_cells_to_loads $block $cells_before]
+    puts "route_eco: round $round, $moves moves of new hold cells onto their loads"
+    if { $moves == 0 } {
+      break
+    }
+    puts "route_eco: [estimate_changed_nets $block $cells_before] nets estimated again"
+    eco_report "round $round, after the hold cells moved, on estimates"
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence sizeup,swap
+    repair_timing -hold -hold_margin 10
+    eco_report "round $round, after the repairs, on estimates"
+  }
 }
 
 # legalization
@@ -511,6 +599,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "route_eco: [estimate_changed_nets $block $cells_before] nets of changed cells estimated after legalization"
+eco_report "after legalization, on estimates for the changed nets"
+if { [info exists ::env(ROUTE_ECO_DRY_RUN)] && $::env(ROUTE_ECO_DRY_RUN) } {
+  # for trials: the stage ends here and writes nothing
+  error "route_eco: dry run, stopped after legalization"
+}
 
 # nets to reroute
 # The router keeps the wires of every net that has them and routes only the
@@ -705,7 +799,10 @@ if { $reroute_mode == "held" } {
   puts "route_eco: $access_points access points of the earlier routing taken out"
 }
 set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# markers every fifth pass (5_3_route_eco_drc.rpt-5, -10, ...), so that a
+# round that stops converging can be read before it ends
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1
 puts "route_eco: detailed routing took [expr { [clock seconds] - $start }] s"
 set violations [detailed_route_num_drvs]
 foreach entry $held {
@@ -715,6 +812,10 @@ puts "route_eco: router violations $violations"
 if { $violations > 0 } {
   error "route_eco: detailed routing left $violations violations"
 }
-
-read_routed_parasitics $spef
-eco_report "after the ECO"
+# No extraction here: extract_parasitics drops the router's patch wires
+# from the database, and this stage writes the database that the fill cells
+# and the final stages read. After extraction in this place (run
+# route_eco_cg), sign-off found 20,277 M2 minimum-area violations and
+# 8,654 corner spacing violations in the database, and 14 wires missing from
+# the GDS. The final report extracts the routed database in a session of
+# its own.

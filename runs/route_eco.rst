@@ -350,5 +350,133 @@ for three to six of those nets, with their guides from before the first
 round, and with the nets of their cells added. It was not kept; the stage
 ends with an error when its round leaves violations.
 
-The stage is not part of ``make`` yet (flow/config.mk does not
-set ``PRE_FILLCELL_TCL``), and its test block's failures above stand.
+The full reroute in make
+------------------------
+
+flow/config.mk now sets ``PRE_FILLCELL_TCL`` to the stage with
+``ROUTE_ECO_REROUTE = full``: every signal net loses its wires after the
+incremental global routing, kept nets keep their guides (those whose guides
+that routing moved get their old ones back), and the router routes the
+whole block. The small block had ended clean that way (above).
+
+Run route_eco_cg
+~~~~~~~~~~~~~~~~
+
+The stage ran so on clean_c's routed database as variant cg, alone on the
+machine on 12 threads, from 13:40 to 16:03 UTC, at the script of commit
+7b446a8 with the router's markers written every fifth pass. Its lines:
+
+.. code-block:: text
+
+   route_eco: routed, slow corner: setup -163.7 ps, hold -11.9 ps
+   route_eco: routed, fast corner: setup 166.1 ps, hold -16.2 ps
+   route_eco: routed: 34 slew and 0 capacitance violations
+   route_eco: 57 of 892 leaf delay cells taken out
+   route_eco: 2 port registers moved to nearer leaves; 0 left outside 30 ps of the mean:
+   route_eco: after the repairs, on estimates for the changed nets, slow corner: setup 10.2 ps, hold 16.2 ps
+   route_eco: after the repairs, on estimates for the changed nets, fast corner: setup 180.9 ps, hold 10.0 ps
+   route_eco: after the repairs, on estimates for the changed nets: 0 slew and 0 capacitance violations
+   route_eco: 1107 cells added, resized or moved
+   route_eco: 9485 nets to reroute: 2210 changed, 6506 beside changed cells, 769 crossing them
+   route_eco: the incremental global routing moved the guides of 135 kept nets and left 113 more without wires; 9733 nets are routed
+   route_eco: reroute full
+   route_eco: detailed routing took 7771 s
+   route_eco: router violations 0
+   route_eco: after the ECO, slow corner: setup -86.3 ps, hold 14.1 ps
+   route_eco: after the ECO, fast corner: setup 186.2 ps, hold -11.5 ps
+   route_eco: after the ECO: 86 slew and 0 capacitance violations
+
+The repairs added 23 buffers for slew, resized 50 cells and swapped pins
+on 3 for setup, and inserted 731 hold cells. The router's passes left
+32,465, 6,186, 5,195, 305, 97, 61, 36, 33, 33, 3, 2, 2 and 0 violations
+(clean_c's own routing: 33,197, 6,852, 5,717, 398, 132 ... 0 after 18),
+in 2 h 10 min; the stage took 2 h 22 min at up to 35.5 GB.
+
+The final stages and ``signoff run -D variant=cg -j 12`` followed. The
+sign-off was stopped 46 minutes in, once the items below had shown that
+the database was broken; it wrote no record and gave no verdict:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 101.637 um, ...
+   OPEN  electrical   4 of 19 items passed
+           fail slew/func/SS: 86 pins over; worst input1376/A 0.5372 ns (at most 0.32), hold20762/Y 0.5339 ns
+           fail capacitance/func/SS: 1 pins over; worst hold20762/Y 23.06 fF (at most 23.04)
+   OPEN  slack        58 of 63 items passed
+           fail setup/func/SS: -0.091795 ns (at least 0), rsp_in_data[427] to u_response.port_data_q[427]$_DFF_P_/D; 55 of 26895 endpoints miss, by 1.671 ns in all
+           fail hold/func/FF: -0.01153 ns (at least 0), u_mirror.hold_q[157]$_DFF_P_/QN to u_mirror.hold_q[213]$_DFF_P_/SI; 8 of 26856 endpoints miss
+   FAIL  drc          2 of 8 items passed
+           fail rule/V1.M2.EN.2: 16690 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 1657 ..., rule/M2.S.6: 303 ..., rule/V1.S.3: 11, rule/M4.S.2: 2
+   FAIL  routing      4 of 19 items passed
+           fail rules/Min_Area/M2: 20277 ..., rules/Corner_Spacing/M3: 5352, M4: 2208, M2: 828, M5: 257 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Passed up to then: lock, placement, size, structure, grid, design,
+bench, coverage, crossings, equivalence, parasitics, corners, macros,
+power, gate simulation, IR drop, rtl and mutants.
+
+Two causes were read from these.
+
+1. The stage extracted the routed database after its detailed routing, to
+   report its routed timing, and the fill cell stage then wrote that
+   database. Extraction drops the router's patch wires, so the database
+   lost every minimum-area patch; the routing and DRC failures are of
+   that kind. The stage no longer extracts after routing; the final report
+   extracts in a session of its own. Whether the 14 wires missing from
+   the GDS, which the GDS merge reported as 15 paths "joined because of
+   short-edged begin or end segments" on M2 (none in clean_c's merge),
+   have the same cause is not known.
+2. The 86 slew misses are 45 hold cell outputs and the 41 input buffers
+   that they drive. The 43 hold cells behind them are new and all
+   HB1xp67: each sits between a response port on the south edge (y = 0)
+   and its input buffer in the response band (y = 103 to 110 um), at
+   x = 127.6 to 129.1 um and y = 50.8 to 55.1 um, where the macro field
+   has free sites, up to 30 um west of the straight path. The worst drives
+   23.1 fF over 77 um with a 534 ps slew and takes 277 ps. Placement
+   estimates give that net 13.3 fF in the same place (slew 321 ps, slack
+   +12.2 ps), so no estimate in the stage could see it; with the cell
+   moved onto its load the estimate gives the net 0.02 fF and the path
+   +150.2 ps at SS. The stage's report after the repairs also came before
+   legalization, and the timer keeps its delays after a net's estimate
+   changes until ``sta::delays_invalid``. The setup misses are the same
+   response port inputs, and ``u_egress.out_data_q[145]`` (-71.6 ps) and
+   ``[189]`` (-63.3 ps), on nets that the stage did not change: the whole
+   reroute gave them other wires than clean_c's routing had.
+
+Changes from those, in flow/route_eco.tcl: no extraction after the
+routing; the nets of every changed cell are estimated again after
+legalization, the delays invalidated, and the timing reported there (the
+dry run now stops after that report); and, with
+``ROUTE_ECO_HOLD_AT_LOAD = 1``, which flow/config.mk sets, each new hold
+cell more than 10 um from its one load is moved onto that load before
+legalization, and the repairs run again on the new estimates until no new
+hold cell is far from its load (at most four rounds).
+
+Run route_eco_cj
+~~~~~~~~~~~~~~~~
+
+The changed stage started on clean_c's routed database as variant cj at
+17:03 UTC, alone on 14 threads. Its lines up to the routing:
+
+.. code-block:: text
+
+   route_eco: after the repairs, on estimates for the changed nets, slow corner: setup 10.2 ps, hold 16.2 ps
+   route_eco: after the repairs, on estimates for the changed nets, fast corner: setup 180.9 ps, hold 10.0 ps
+   route_eco: round 1, 338 moves of new hold cells onto their loads
+   route_eco: round 1, after the hold cells moved, on estimates, fast corner: setup 180.9 ps, hold -15.4 ps
+   route_eco: round 1, after the repairs, on estimates, slow corner: setup 10.2 ps, hold 16.2 ps
+   route_eco: round 1, after the repairs, on estimates, fast corner: setup 180.9 ps, hold 10.0 ps
+   route_eco: round 2, 6 moves of new hold cells onto their loads
+   route_eco: round 3, 0 moves of new hold cells onto their loads
+   route_eco: after legalization, on estimates for the changed nets, slow corner: setup -0.9 ps, hold 16.2 ps
+   route_eco: after legalization, on estimates for the changed nets, fast corner: setup 180.9 ps, hold 10.0 ps
+   route_eco: after legalization, on estimates for the changed nets: 0 slew and 0 capacitance violations
+   route_eco: 1152 cells added, resized or moved
+   route_eco: 10324 nets to reroute: 2255 changed, 7255 beside changed cells, 814 crossing them
+
+Moving the hold cells cost 25.4 ps of hold at FF on estimates, which the
+second hold repair (45 more cells) took back; legalization cost 11.1 ps
+of setup at SS on estimates. The routing of run cj had not ended when
+this record was written.

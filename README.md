@@ -44,20 +44,27 @@ power, static IR drop, bench, coverage and mutants pass. The clock tree
 misses its skew and window (clk_core skew 156.1 ps, insertion 253.0 to
 409.1 ps). The level builds from a clean clone
 to GDS and through the sign-off with `make signoff NUM_CORES=12` in
-5 h 15 min (18,888 s, run clean_c), and the target exits non-zero while misses stand.
+5 h 15 min (18,888 s, run clean_c, before the routed-database ECO was a
+stage of make; that stage adds about 2 h 20 min), and the target exits
+non-zero while misses stand.
 
-The ECO on the detailed-routed database (flow/route_eco.tcl) repaired run
-clean_c's routed database to +10.7 ps of setup at SS and +10.0 ps of hold
-at FF on estimates, with no slew violation left. Run alone (run
-route_eco_ce2), its routing of the changed nets with every other net held
-went from 19,532 violations in the first pass to 110 in the twelfth, and
-then stayed between 27 and 54 from the 18th pass to the 41st, when it was
-stopped, so the stage is still not part of `make` (runs/route_eco.rst). The stage now starts
-with a clock step on the routed arrivals, which takes out leaf delay
-cells behind late leaves and moves port registers still 30 ps off the
-domain mean; on clean_c's routed database it took out 57 cells and moved
-2 registers, leaving no port register outside 30 ps on estimates (217
-before). That step has not been routed yet.
+The ECO on the detailed-routed database (flow/route_eco.tcl) is now a
+stage of `make`, ahead of the fill cells (flow/config.mk). It extracts the
+routed database, runs a clock step on the routed arrivals (leaf delay
+cells out behind late leaves, port registers 30 ps off the domain mean
+moved to nearer leaves), repairs slew, setup and hold, moves new hold
+cells beside their loads, legalizes, and routes the whole block again
+along the kept and new guides; it fails while router violations remain.
+On clean_c's routed database (run route_eco_cg) its routing ended with 0
+router violations after 2 h 10 min, but the stage then extracted the
+routed database to report it, which dropped the router's patch wires, and
+the sign-off of that database, stopped 46 minutes in, failed routing, DRC
+and LVS; it also showed 86 slew misses behind hold cells that
+legalization had put on free sites in the macro field, and setup at SS
+of -91.8 ps. The stage no longer extracts after routing and now moves new
+hold cells beside their loads; that version (run route_eco_cj) was still
+routing when these figures were written, and has not been signed off
+(runs/route_eco.rst).
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
@@ -66,8 +73,9 @@ failing test.
 
 Figures are from run clean_c unless the row says otherwise
 (runs/clean_c.rst), `make signoff NUM_CORES=12` in a clean clone of commit
-c6fc8d9. The flow at the head of main differs from that run's only in
-flow/route_eco.tcl, which `make` does not run; scripts/check_targets.tcl
+c6fc8d9. The flow at the head of main differs from that run's in the
+routed-database ECO stage, which `make` now runs after the detailed
+routing and whose result has not been signed off; scripts/check_targets.tcl
 now finds the port registers through scripts/port_registers.tcl, with the
 same result on clean_c's database, and the bench has one more check, on
 the edge at which `rsp_in_ready` returns after a reset (runs/mutants.rst).
@@ -127,16 +135,17 @@ Open (signoff/pending):
 - Figure record: runs/signoff.csv holds clean_b's figures, and clean_c's
   cell area, setup and wire length lie outside their bands; no
   `signoff run --record` has been made on clean_c's database.
-- The ECO on the detailed-routed database is not a stage of make. Its
-  modes that kept wires as normal nets broke them in the router (over a
-  million violations in its first pass on clean_b's database). A held
-  mode, which turns kept nets into special nets of the same shapes for the
-  routing, routed a small block clean; on clean_c's database, run alone,
-  the router came down to 27 to 54 violations and stayed there from its
-  18th to its 41st pass (stopped 4 h 26 min in; up to 34.3 GB). Which
-  nets and shapes those violations involve was not read, and a second
-  round for the nets that the markers name stopped on DRT-0218 on the
-  small block (runs/route_eco.rst).
+- The ECO on the detailed-routed database is a stage of make with a
+  whole detailed reroute (about 2 h 20 min on 12 to 14 threads). Routing
+  only the changed nets did not end clean: modes that kept wires as
+  normal nets broke them in the router, and the held mode (kept nets as
+  special wires) stayed at 27 to 54 violations from its 18th to its 41st
+  pass on clean_c's database. The whole reroute ended with 0 router
+  violations (run route_eco_cg), but that run's database lost its patch
+  wires to an extraction after routing, and it missed setup at SS by
+  91.8 ps, partly on egress nets that the stage had not changed but the
+  reroute gave other wires. The corrected stage (run route_eco_cj) has
+  not been signed off (runs/route_eco.rst).
 - Clock tree balance: placement estimates of the clock arrivals follow the
   routed ones with about 11 ps of deviation per register whatever clock
   wire values they use (runs/tree_pad.rst), so the tree stage cannot
