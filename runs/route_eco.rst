@@ -443,7 +443,12 @@ Two causes were read from these.
    changes until ``sta::delays_invalid``. The setup misses are the same
    response port inputs, and ``u_egress.out_data_q[145]`` (-71.6 ps) and
    ``[189]`` (-63.3 ps), on nets that the stage did not change: the whole
-   reroute gave them other wires than clean_c's routing had.
+   reroute gave them other wires than clean_c's routing had. The
+   ``[145]`` path starts at ``u_response.copy_valid_q``, clocked at
+   364.1 ps at SS, and ends at a register clocked at 303.1 ps, so 61 ps
+   of its miss is clock skew; on the way, four buffers of the placement's
+   repair fan the valid bit out to 119 loads, and a NAND2x1 drives
+   13.9 fF with a 240 ps slew (160 ps).
 
 Changes from those, in flow/route_eco.tcl: no extraction after the
 routing; the nets of every changed cell are estimated again after
