@@ -483,5 +483,32 @@ The changed stage started on clean_c's routed database as variant cj at
 
 Moving the hold cells cost 25.4 ps of hold at FF on estimates, which the
 second hold repair (45 more cells) took back; legalization cost 11.1 ps
-of setup at SS on estimates. The routing of run cj had not ended when
-this record was written.
+of setup at SS on estimates.
+
+The router's passes left 31,766, 5,965, 4,928, 232, 40, 21 and 21
+violations, then 4 and, from about the 25th pass, 3; at 19:06 UTC it had
+begun its 41st pass with 3. The markers that it wrote every fifth pass
+name the descriptor SRAM in each: at passes 10 to 30 spacing on M2
+between ``u_lookup.u_desc_ram.u_ram`` and the nets ``net10154``,
+``net10157`` and ``u_mirror.rdata_lo[190]``, and at passes 35 and 40
+three of them:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_lookup.u_desc_ram.u_ram net:net10157
+           bbox = (51.2870, 70.6140) - (51.3020, 70.6320) on Layer M2
+   violation type: Metal Spacing
+           srcs: inst:u_lookup.u_desc_ram.u_ram net:u_mirror.rdata_lo\[190\]
+           bbox = (51.2870, 52.2900) - (51.3020, 52.3080) on Layer M2
+   violation type: Metal Spacing
+           srcs: inst:u_lookup.u_desc_ram.u_ram net:u_mirror.rdata_lo\[190\]
+           bbox = (51.2870, 61.3980) - (51.3020, 61.4160) on Layer M2
+
+All three lie 15 nm wide on the macro's east edge at x = 51.29 um, where
+a wire on M2 runs too close to the macro's shapes, and the router does
+not move a macro. Run cg's whole reroute of almost the same nets had
+none. The run was still routing when the session's landing time came; if
+it does not end at 0 the stage stops with its error and writes no
+database. A blockage on M2 along the macros' edges, or those nets' guides
+kept off the edge, are the next things to try; neither was run.

@@ -62,9 +62,12 @@ the sign-off of that database, stopped 46 minutes in, failed routing, DRC
 and LVS; it also showed 86 slew misses behind hold cells that
 legalization had put on free sites in the macro field, and setup at SS
 of -91.8 ps. The stage no longer extracts after routing and now moves new
-hold cells beside their loads; that version (run route_eco_cj) was still
-routing when these figures were written, and has not been signed off
-(runs/route_eco.rst).
+hold cells beside their loads; that version (run route_eco_cj) reached
+setup -0.9 ps at SS and hold +10.0 ps at FF on estimates after
+legalization, and its routing then stood at 3 violations from about its
+25th pass to its 41st, all M2 spacing against the east edge of the
+descriptor SRAM; it had not ended when these figures were written, and
+has not been signed off (runs/route_eco.rst).
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
@@ -144,8 +147,10 @@ Open (signoff/pending):
   violations (run route_eco_cg), but that run's database lost its patch
   wires to an extraction after routing, and it missed setup at SS by
   91.8 ps, partly on egress nets that the stage had not changed but the
-  reroute gave other wires. The corrected stage (run route_eco_cj) has
-  not been signed off (runs/route_eco.rst).
+  reroute gave other wires. The corrected stage (run route_eco_cj) stood
+  at 3 router violations, M2 spacing on the descriptor SRAM's east edge,
+  from about its 25th pass to its 41st; it had not ended, and has not been
+  signed off (runs/route_eco.rst).
 - Clock tree balance: placement estimates of the clock arrivals follow the
   routed ones with about 11 ps of deviation per register whatever clock
   wire values they use (runs/tree_pad.rst), so the tree stage cannot
