@@ -46,7 +46,9 @@ misses its skew and window (clk_core skew 156.1 ps, insertion 253.0 to
 to GDS and through the sign-off with `make signoff NUM_CORES=12` in
 5 h 15 min (18,888 s, run clean_c, before the routed-database ECO was a
 stage of make; that stage adds about 2 h 20 min), and the target exits
-non-zero while misses stand.
+non-zero while misses stand. With the stage in make, a build from a clean
+clone at the head of main has not been run; it stops at the stage if the
+router leaves violations, as run route_eco_cj may.
 
 The ECO on the detailed-routed database (flow/route_eco.tcl) is now a
 stage of `make`, ahead of the fill cells (flow/config.mk). It extracts the
