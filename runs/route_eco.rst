@@ -486,8 +486,8 @@ second hold repair (45 more cells) took back; legalization cost 11.1 ps
 of setup at SS on estimates.
 
 The router's passes left 31,766, 5,965, 4,928, 232, 40, 21 and 21
-violations, then 4 and, from about the 25th pass, 3; at 19:06 UTC it had
-begun its 41st pass with 3. The markers that it wrote every fifth pass
+violations, then 4 and, from about the 25th pass, 3; at 19:21 UTC it had
+begun its 49th pass with 3. The markers that it wrote every fifth pass
 name the descriptor SRAM in each: at passes 10 to 30 spacing on M2
 between ``u_lookup.u_desc_ram.u_ram`` and the nets ``net10154``,
 ``net10157`` and ``u_mirror.rdata_lo[190]``, and at passes 35 and 40

@@ -67,7 +67,7 @@ of -91.8 ps. The stage no longer extracts after routing and now moves new
 hold cells beside their loads; that version (run route_eco_cj) reached
 setup -0.9 ps at SS and hold +10.0 ps at FF on estimates after
 legalization, and its routing then stood at 3 violations from about its
-25th pass to its 41st, all M2 spacing against the east edge of the
+25th pass to its 49th, all M2 spacing against the east edge of the
 descriptor SRAM; it had not ended when these figures were written, and
 has not been signed off (runs/route_eco.rst).
 
@@ -151,7 +151,7 @@ Open (signoff/pending):
   91.8 ps, partly on egress nets that the stage had not changed but the
   reroute gave other wires. The corrected stage (run route_eco_cj) stood
   at 3 router violations, M2 spacing on the descriptor SRAM's east edge,
-  from about its 25th pass to its 41st; it had not ended, and has not been
+  from about its 25th pass to its 49th; it had not ended, and has not been
   signed off (runs/route_eco.rst).
 - Clock tree balance: placement estimates of the clock arrivals follow the
   routed ones with about 11 ps of deviation per register whatever clock
