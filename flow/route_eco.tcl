@@ -28,16 +28,6 @@ proc eco_report { label } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# The rules give one extraction, which each corner reads with its own
-# Liberty.
-proc read_routed_parasitics { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 # master, location and orientation of every instance, and the pins of every
 # signal net
 proc layout_state { block } {
@@ -107,59 +97,21 @@ proc add_cell_nets { reroute_name inst } {
   }
 }
 
-# Holds a kept net for the router: its wires become special wires of the
-# same shapes, which the router takes as fixed, and the net becomes special.
-# The detached wire stays in the block and is given back by release_net.
-proc hold_net { net } {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set count 0
-  $path_itr begin $wire
-  while { [$path_itr getNextPath $path] } {
-    while { [$path_itr getNextShape $path_shape] } {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [$shape getBox]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        set via_box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr { [$box xMin] - [$via_box xMin] }] \
-          [expr { [$box yMin] - [$via_box yMin] }] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax] NONE
-      }
-      incr count
-    }
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  return [list $net $wire $count]
-}
-
-# gives a held net its wire back and takes the special wires off
-proc release_net { held } {
-  lassign $held net wire
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
-
 # routed parasitics
-# The extraction drops the router's patch wires from the database. With
-# ROUTE_ECO_REROUTE = full every net is routed again below, and the router
-# makes its patches again; the kept nets of the other modes lose theirs.
-define_process_corner -ext_model_index 0 X
+# extract_parasitics rewrites every wire of the database that it reads: it
+# drops the router's patch wires and joins paths, and a detailed routing
+# after it broke kept nets (DRT-0206, pin not visited, on a small test
+# block). The extraction therefore reads 5_2_route.odb in an openroad
+# process of its own, and this session only reads its SPEF. The rules give
+# one extraction, which each corner reads with its own Liberty.
 set start [clock seconds]
-read_routed_parasitics $spef
+set ::env(ROUTE_ECO_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(ROUTE_ECO_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_splash -no_init -exit \
+  [file join [file dirname [file normalize [info script]]] route_eco_extract.tcl] >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 puts "route_eco: extraction took [expr { [clock seconds] - $start }] s"
 eco_report "routed"
 
@@ -734,16 +686,15 @@ puts "route_eco: [dict size $reroute] nets to reroute: $changed_nets changed,\
 
 global_route -end_incremental
 
-# The detailed router routes every net that has route guides, whatever its
-# wires: on a routed test block with nothing changed it ran track assignment
-# and the search and repair over all nets again. With ROUTE_ECO_REROUTE set
-# to changed, each net that keeps its wires loses its guides here, so that
-# only the rerouted nets are routed; set to all, every net keeps its guides
-# and the router starts from the kept wires.
-set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "changed" }]
+# Every net keeps its route guides, and the router starts from the kept
+# wires and reroutes the nets that have none. With ROUTE_ECO_REROUTE = full
+# every signal net loses its wires and the whole block is routed again.
+set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "all" }]
+if { $reroute_mode ni {all full} } {
+  error "route_eco: ROUTE_ECO_REROUTE is $reroute_mode, not all or full"
+}
 set moved_guides 0
 set unwired 0
-set held {}
 set guides_after [guide_state $block]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -766,38 +717,15 @@ foreach net [$block getNets] {
     dict set reroute $name 1
     continue
   }
-  if { $reroute_mode == "changed" } {
-    $net clearGuides
-  } elseif { $reroute_mode == "held" } {
-    lappend held [hold_net $net]
-  } elseif { $reroute_mode == "full" } {
+  if { $reroute_mode == "full" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "route_eco: the incremental global routing moved the guides of $moved_guides kept nets\
   and left $unwired more without wires; [dict size $reroute] nets are routed"
 puts "route_eco: reroute $reroute_mode"
-if { $reroute_mode == "held" } {
-  set shapes 0
-  foreach entry $held {
-    incr shapes [lindex $entry 2]
-  }
-  puts "route_eco: [llength $held] kept nets held as special wires, $shapes shapes"
-}
 
 # detailed routing
-# With held nets, the router stopped with signal 11 in
-# dbITerm::setAccessPoint while it wrote its access points back (small test
-# block); with the access points of the earlier routing taken out of the
-# database first, it ended clean. The router computes them again.
-if { $reroute_mode == "held" } {
-  set access_points 0
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-    incr access_points
-  }
-  puts "route_eco: $access_points access points of the earlier routing taken out"
-}
 set start [clock seconds]
 # markers every fifth pass (5_3_route_eco_drc.rpt-5, -10, ...), so that a
 # round that stops converging can be read before it ends
@@ -805,17 +733,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end
   -drc_report_iter_step 5 -verbose 1
 puts "route_eco: detailed routing took [expr { [clock seconds] - $start }] s"
 set violations [detailed_route_num_drvs]
-foreach entry $held {
-  release_net $entry
-}
 puts "route_eco: router violations $violations"
 if { $violations > 0 } {
   error "route_eco: detailed routing left $violations violations"
 }
-# No extraction here: extract_parasitics drops the router's patch wires
-# from the database, and this stage writes the database that the fill cells
-# and the final stages read. After extraction in this place (run
-# route_eco_cg), sign-off found 20,277 M2 minimum-area violations and
-# 8,654 corner spacing violations in the database, and 14 wires missing from
-# the GDS. The final report extracts the routed database in a session of
-# its own.
+# No extraction here: it would rewrite the wires of the database that the
+# fill cells and the final stages read (run route_eco_cg lost its patch
+# wires that way). The final report extracts in a session of its own.

@@ -512,3 +512,44 @@ none. The run was still routing when the session's landing time came; if
 it does not end at 0 the stage stops with its error and writes no
 database. A blockage on M2 along the macros' edges, or those nets' guides
 kept off the edge, are the next things to try; neither was run.
+
+The extraction broke the kept wires
+-----------------------------------
+
+Every mode that kept wires failed after the stage's own extraction, so
+the extraction was tried alone on the platform's gcd design on ASAP7
+(routed by the stock flow, 441 nets, two threads). ``write_def`` before
+and after ``extract_parasitics`` in one session differ on almost every
+net: the extraction rewrites each wire as joined paths and drops the
+router's patch rectangles (``NEW M2 ( 3069 3825 ) RECT ( -23 -9 0 9 )``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the routed gcd block
+     - violations after the first pass
+     - end
+   * - ``detailed_route`` with nothing changed
+     - 4
+     - 0 in 23 s
+   * - the same after ``extract_parasitics`` in that session
+     - 5,699
+     - (not needed further)
+   * - 39 hold cells (``repair_timing -hold -hold_margin 60``), their 78
+       nets without wires, every other net with its wires and guides,
+       extraction in the same session
+     - 2,983
+     - ``DRT-0206`` checkConnectivity, ``pin not visited`` on 17 nets
+   * - the same, extraction in an openroad process of its own that reads
+       5_2_route.odb and writes the SPEF
+     - 48
+     - 0 in 39 s
+
+So the breaks that the earlier modes met on the small block and the
+million violations on the level came from the extraction, not from the
+router. flow/route_eco.tcl now runs the extraction in a process of its
+own (flow/route_eco_extract.tcl) and reads its SPEF for each corner, and
+the router keeps the wires and guides of every unchanged net
+(``ROUTE_ECO_REROUTE = all``, now the default in flow/config.mk). The
+``changed`` and ``held`` modes, which worked round the broken wires, are
+gone; ``full`` stays. The mode has not yet run on the level.
