@@ -158,10 +158,6 @@ Open (signoff/pending):
   wire values they use (runs/tree_pad.rst), so the tree stage cannot
   balance to the routed skew; the routed-database clock step is the
   attempt that reads the routed arrivals, and it is not routed yet.
-- CI takes 37 to 41 minutes on eight threads (runs ci_cb3ca9b and
-  ci_d8b8383), against about 20 that the work asks for; most of it is the
-  flow through placement, whose global placement alone takes 14 minutes.
-  It was not shortened.
 - The Icarus run of the clock controller bench on the final netlist fails
   one check, an unknown clock output from 28 to 32 ns after power-up
   (runs/exit_criteria.rst).
@@ -197,11 +193,13 @@ matches nothing, an illegal macro or an unconnected supply). Then come the
 floorplan check on the placed database and once on a damaged copy, the pin
 order check on the placed database and once with two bus pins exchanged,
 and `signoff run --early` on the placed database. Its last line counts the
-steps passed and failed. On commit cb3ca9b it passed 9 of 9 in 37 minutes
-(2,199 s) in a clean clone on eight threads, beside a sign-off run on
-three (run ci_cb3ca9b); on d8b8383's tree, beside a detailed routing on
-fourteen threads, it took 41 minutes (2,436 s), 37 of them the flow through
-placement (run ci_d8b8383).
+steps passed and failed. On commit 7dff4f8 it passed 9 of 9 in 15 minutes
+(900 s) in a clean clone on eight threads, beside a tree stage on twelve
+(run ci_7dff4f8): the function checks took 202 s and the flow through
+detailed placement 798 s, beside them, then the early sign-off 92 s. On
+an earlier machine the same steps had taken 37 to 41 minutes (runs
+ci_cb3ca9b and ci_d8b8383), mostly in global placement, which took
+5.5 minutes here.
 
 `make signoff` builds the level from the sources to GDS, then runs the
 whole `signoff run` and the project's own scripts: the scan shift
