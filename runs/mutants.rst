@@ -4,14 +4,15 @@ Mutant survivors of run clean_c
 Run clean_c's sign-off (``signoff run``, mutants check, default draw)
 passed its bars with seven survivors: 26, 27, 28 of the draw over all
 modules and 90, 94, 105, 110 of the draw in control logic
-(``mutants/mutants.csv`` of that run). Each was read against the RTL; the
-results are below. One of them, 94, changes what the ports show, and the
-bench now catches it. The other six change no port value that the
-specification fixes: three of them are equivalent by the argument given,
-and three change only the cycle in which a copy read or a bitmap read is
-made. The bench's reference model does not predict those cycles, so no
-check of the bench sees them; they stay survivors and are listed here as a
-weakness of the bench.
+(``mutants/mutants.csv`` of that run). Each was read against the RTL and
+the specification; the results are below. Three of them (94, 90 and 110)
+change what the ports show in a way that the specification fixes, and the
+bench now catches each of them. Three (26, 28 and 105) are equivalent by
+the argument given. Mutant 27 changes only which channel's first-pass read
+goes next around a mirror write of the same page. The RTL already departs
+there from the round-robin order that the specification gives, by a rule
+that the specification does not state, so no check can separate the
+mutant from the design, and it stays a survivor.
 
 Mutant 94: ``u_rst_core.stage1_q`` is never reset
 ---------------------------------------------------
@@ -46,11 +47,108 @@ lock, design, bench (16 of 16 items), coverage and mutants pass, and the
 survivors are 26, 27, 28, 90, 105 and 110. Mutant 94 is caught; the draw
 is the same as clean_c's.
 
+Mutant 90: a re-copy candidate dropped on any mirror push
+---------------------------------------------------------
+
+``pme_copy_engine.sv:338``, ``host_channel == candidate_channel_q`` stuck
+at 1 in ``candidate_drop``. A channel chosen as the copy read candidate
+for a re-copy is dropped whenever a host write of any page is pushed into
+the write mirror, not only one of its own page. The channel loses its
+round-robin turn, and while other channels keep reading and mirrored
+writes fill the cycles between their reads, it can lose turn after turn.
+
+The specification (Copying a page, Re-copy passes) lets a re-copy read wait
+only for its own line and for mirror writes of its own page, and serves
+the channels with a copy read ready round-robin, one read at most every
+other cycle, with copy reads ranked second at egress (Egress arbiter).
+
+New check (``recopy_turn`` in ``+test=channels``, four trials on channels
+1, 4, 7 and 2): one page has a dirty last line, a second page is held in
+its first pass with 63 lines copied, and the six other channels start
+their first passes together with a 400-cycle device latency. While 160
+host writes to the second page are mirrored in the cycles that the copy
+reads leave free, the dirty page's first pass ends, and its re-copy read
+of line 63 must leave egress within 48 cycles of its last copy write. The
+bound covers the end of the first pass, one read of each of the six other
+channels, the frame positions of the other sources and the bitmap read,
+whose latency the specification does not give. The unmutated design takes
+10 to 21 cycles.
+
+Mutant 110: the forced finish leaves its mark wait early
+--------------------------------------------------------
+
+``pme_copy_channel.sv:249``, ``commit_mark_done`` inverted as the condition
+of ``PHASE_FORCE`` to ``PHASE_CHECK``, on channel 1 only. A channel that
+has asked for the mark of a forced finish after ``RECOPY_LIMIT`` passes
+reads its bitmap word again every few cycles while the mark waits,
+instead of once after the mark. With an unchanged ``RECOPY_LIMIT`` each
+read finds the same set bit and sends the channel back to wait, which
+moves the start of the pass by a few cycles only. If ``RECOPY_LIMIT`` is
+raised above the passes made while the mark waits, the next read starts a
+pass at once, and its re-copy read can enter the egress queue before the
+requests that read the tag row before the mark have left.
+
+The specification (Forced finish) says that the channel starts the pass
+only when the entry is COMMITTING and every request that read the row
+before the mark has left egress, and (Commit, step 2) that those requests
+include the one in S3 after the mark's write edge. The interface document
+(Where requests meet, register row) applies a new ``RECOPY_LIMIT`` from
+the next comparison, which comes at the start of the next pass.
+
+New check (``forced_mark_wait`` in ``+test=channels``, two trials on each
+channel): with ``RECOPY_LIMIT`` at 0 and a dirty last line, the channel
+asks for its mark when its first pass ends, while plain host reads fill
+the request pipeline. The crossbar refuses every request from the cycle
+after the last copy write leaves, which is before the mark's tag write, and
+``RECOPY_LIMIT`` is raised to 7 meanwhile. After 80 to 87 cycles the
+crossbar takes requests again, and the re-copy read must leave egress
+after the three host requests that waited in the egress queue and S3.
+
+Runs of the new checks
+----------------------
+
+The bench was built with Verilator from the mutated netlist of the
+sign-off's mutants check on this tree (``signoff run
+signoff/selayar_pme.toml --only bench,mutants -j 3``; the RTL is unchanged
+since run clean_c and the draw is the same) and run from the project's
+root with ``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=1``, as
+the check runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - mutant
+     - runs
+     - result
+   * - none (150)
+     - all twelve of design.json
+     - BENCH PASS in each. Re-copy turns of 21, 10, 11 and 20 cycles.
+   * - 90
+     - all twelve
+     - BENCH PASS in eleven. ``+test=channels``: ``channel 1 re-copied its dirty line 376 cycles after its first pass ended, more than 48, while the other channels made 51 copy reads``, and 349 cycles on channel 7. BENCH FAIL: 2 errors
+   * - 110
+     - all twelve
+     - BENCH PASS in eleven. ``+test=channels``: ``channel 1: the re-copy read of a forced finish left egress ahead of the host request accepted at cycle 37002, which was in S3 before the mark``, in both trials on channel 1. BENCH FAIL: 2 errors
+   * - 27
+     - all twelve
+     - BENCH PASS in each
+
+The same sign-off command, run on the working tree with these checks
+(3 threads, 6 min), gave::
+
+   PASS  bench        16 of 16 items passed, 56 s
+   PASS  mutants      2 of 2 items passed, 300 s
+
+with 27 of 30 caught over all modules and 19 of 20 in control logic (2
+others proved equivalent, 1 set aside). Mutants 90 and 110 are caught by
+``test=channels``, and the survivors are 26, 27, 28 and 105. The bench's
+own runs are on the RTL there, and all twelve passed.
+
 Equivalent mutants
 ------------------
 
-26, ``pme_copy_channel.sv:200``, ``phase_q[1]`` stuck at 0 in the
-``PHASE_FIRST`` case match of ``first_done_q``'s logic
+26, ``pme_copy_channel.sv:200``, ``phase_q[1]`` stuck at 0 in the ``PHASE_FIRST`` case match of ``first_done_q``'s logic
   The match then also takes ``PHASE_SCAN`` (2), where it can only set
   ``first_done_q``. A channel reaches ``PHASE_SCAN`` only through
   ``PHASE_CHECK``, and it enters ``PHASE_CHECK`` from ``PHASE_FIRST`` in the
@@ -58,8 +156,7 @@ Equivalent mutants
   and both return the phase to ``PHASE_FIRST``. The flop is already high
   wherever the mutant writes it high.
 
-28, ``pme_dirty_tracker.sv:100``, the value after ``else if (host_set)``
-stuck at 0 in ``write_word_q``'s logic
+28, ``pme_dirty_tracker.sv:100``, the value after ``else if (host_set)`` stuck at 0 in ``write_word_q``'s logic
   The host-set branch already writes 0, so the mutant is read here as the
   multiplexer below the start clear (host set, re-copy clear or hold) stuck
   at 0: ``write_word_q`` becomes 0 in every cycle without a start clear.
@@ -68,43 +165,49 @@ stuck at 0 in ``write_word_q``'s logic
   ``write_word_q`` selects is not made (``write_enable`` is
   ``write_valid_q``). Read literally, the mutant changes nothing.
 
-105, ``pme_copy_channel.sv:162``, ``reset_n`` stuck at 1 as the condition
-of the reset branch, in ``scan_start_q``'s logic
+105, ``pme_copy_channel.sv:162``, ``reset_n`` stuck at 1 as the condition of the reset branch, in ``scan_start_q``'s logic
   ``scan_start_q`` has no reset value; the mutant only lets it load during
   reset. After a reset the channel is idle, ``scan_start`` is used only in
   ``PHASE_SCAN``, and every start writes ``scan_start_q`` to 0 before the
   channel can reach ``PHASE_SCAN``.
 
-Mutants that move only the timing of reads
-------------------------------------------
+Mutant 27: first-pass reads marked as re-copies
+-----------------------------------------------
 
-27, ``pme_copy_channel.sv:283``, ``phase_q[2]`` inverted in
-``read_recopy``
-  First-pass copy reads are then marked as re-copies. Each such read clears
-  its line's bitmap bit, which is still clear, since a line's bit is set
-  only by a host write while the line is READ_PENDING, after its first
-  read. The write register gives a host set or a start clear priority over
-  the clear, so no set is lost. A first-pass candidate can then also be
-  dropped when a mirror write of its page is pushed; its channel still
-  asks, and the read is made a few cycles later.
+``pme_copy_channel.sv:283``, ``phase_q[2]`` inverted in ``read_recopy``,
+on channel 2 only. The channel's first-pass reads are then marked as
+re-copies, with two effects.
 
-90, ``pme_copy_engine.sv:338``, ``host_channel == candidate_channel_q``
-stuck at 1 in ``candidate_drop``
-  A re-copy candidate is dropped when a mirror write of any page is
-  pushed, not only of its own. The dropped channel's request stays up, and
-  the read is made later.
+Each such read clears its line's dirty bit in the bitmap macro. The bit is
+still clear, since a line's bit is set only by a host write while the line
+is READ_PENDING, after its first read, and the write register gives a host
+set or a start clear priority over the clear. No bit and no read result
+changes, and the bench does not look inside the design, so the extra
+writes cannot be seen.
 
-110, ``pme_copy_channel.sv:249``, ``commit_mark_done`` inverted as the
-condition of ``PHASE_FORCE`` to ``PHASE_CHECK``
-  In a forced finish after ``RECOPY_LIMIT`` passes, the channel leaves
-  ``PHASE_FORCE`` before its mark is done and reads its bitmap word again.
-  The word still has the set bit that started the forced finish, since only
-  a re-copy read clears a bit and none is made before the mark, so the
-  channel returns to ``PHASE_FORCE`` with its mark still requested. The
-  mutant adds bitmap reads while the mark waits, each of which can delay
-  another channel's bitmap read by a cycle, and it can move the start of
-  the re-copy pass after the mark by a cycle or two.
+A first-pass candidate of channel 2 is also dropped when a mirror write of
+its own page enters the egress queue, and the next channel in round-robin
+order reads first. The specification (Copying a page) gives first-pass
+reads no wait on mirror writes at all. The RTL's candidate choice, however,
+already skips any channel, in its first pass or not, while a mirror-class
+write of its page is in S3, which the specification states only for
+re-copy reads (Re-copy passes). Both the design and the mutant thus let a
+first-pass read lose its turn around a mirror write of its page, and they
+differ only in whether that write was in S3 at the edge that chose the
+candidate or reached the egress queue in the cycle after. A bench check
+that separates them would have to model the RTL's S3 occupancy at the
+candidate edge, which the specification does not fix, so no check was
+written.
 
-A bench that catches 27, 90 or 110 needs the cycle of each copy read and
-bitmap read predicted by the reference model; it does not do that, and no
-such check was written.
+A strict round-robin check of first-pass reads (no channel reads twice
+while another channel in its first pass makes no read) was tried outside
+the bench on the mutated-netlist build. On the unmutated design it counted
+59 to 349 such cases in each of the workload, resets, backpressure and
+random runs, and none in the others. In the case read, in the workload
+run, one channel made no copy read from cycle 2459 to cycle 2504 while the
+seven other channels read twice each. A host write to its page, which the
+arbiter had kept waiting behind the copy traffic, left egress at cycle
+2484. Mutant 27 raised the counts of three random runs (seed 1 from 93 to
+121, seed 2 from 133 to 195, seed 4 from 90 to 133). The check therefore
+cannot be added until the specification states the rule that the RTL
+applies to first-pass reads.

@@ -2370,6 +2370,145 @@ module selayar_pme_tb;
     wait_quiet(20000);
   endtask
 
+  // a re-copy read takes its round-robin turn against the first passes of the other channels, while host writes
+  // to another page are mirrored in the cycles that their copy reads leave free. Once its bitmap word is read, the
+  // dirty channel waits for at most one read of each other channel. The bound leaves room for the bitmap read,
+  // which has no fixed latency.
+  localparam int RECOPY_TURN_CYCLES = 48;
+
+  task automatic recopy_turn(input int trial);
+    page_key_t mirrored;
+    page_key_t dirty;
+    page_key_t readers [$];
+    command_record records [$];
+    line_addr_t mirrored_last;
+    line_addr_t dirty_last;
+    int mirrored_channel;
+    int dirty_channel;
+    int reads_before;
+    int other_reads;
+    int waited;
+    dirty_channel = (trial * 3 + 1) % CHANNELS;
+    mirrored_channel = (dirty_channel + 2 + trial) % CHANNELS;
+    wait_quiet(5000);
+
+    // one page with a copied line to mirror writes into, one with a dirty last line
+    model.latency = 40;
+    mirrored = fresh_page(roomy_set(3));
+    dirty = fresh_page(roomy_set(3));
+    mirrored_last = line_address(mirrored, LINES - 1);
+    dirty_last = line_address(dirty, LINES - 1);
+    model.hold_line[mirrored_last] = 1;
+    model.hold_line[dirty_last] = 1;
+    migrate_and_wait(mirrored, mirrored_channel);
+    migrate_and_wait(dirty, dirty_channel);
+    wait_held(mirrored_last, 20000);
+    wait_held(dirty_last, 20000);
+    wait_copy_writes(mirrored, LINES - 1, 20000);
+    wait_copy_writes(dirty, LINES - 1, 20000);
+    host_write(dirty_last);
+    wait_host_idle(2000);
+
+    // the other channels start together, with slow responses so that their reads go on
+    model.latency = 400;
+    config_window = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel != mirrored_channel && channel != dirty_channel) begin
+        command_record record;
+        readers.push_back(fresh_page(roomy_set(3)));
+        start_migration(readers[readers.size() - 1], channel, record);
+        records.push_back(record);
+      end
+    end
+    config_window = 4;
+    for (int i = 0; i < 160; i++)
+      host_write(line_address(mirrored, random_below(LINES - 1)));
+    foreach (records[i])
+      wait_answer(records[i], 20000);
+
+    // end the first pass of the dirty page and time its re-copy read
+    wait_cycles(trial);
+    model.hold_line.delete(dirty_last);
+    model.release_held(dirty_last, 0, cycle + 1);
+    while (model.pages[dirty].copy_writes < LINES)
+      @(posedge clk_core);
+    reads_before = model.copy_reads_total;
+    waited = 0;
+    while (model.copy_read_count[dirty_last] < 2 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    other_reads = model.copy_reads_total - reads_before - 1;
+    $display("NOTE re-copy turn %0d: channel %0d re-copied line 63 %0d cycles after its first pass, after %0d copy reads of other channels",
+             trial, dirty_channel, waited, other_reads);
+    if (waited > RECOPY_TURN_CYCLES)
+      model.error($sformatf("channel %0d re-copied its dirty line %0d cycles after its first pass ended, more than %0d, while the other channels made %0d copy reads",
+                            dirty_channel, waited, RECOPY_TURN_CYCLES, other_reads));
+
+    wait_host_idle(5000);
+    model.hold_line.delete(mirrored_last);
+    model.release_held(mirrored_last, 0, cycle + 1);
+    wait_commit(dirty, 20000);
+    wait_commit(mirrored, 20000);
+    foreach (readers[i])
+      wait_commit(readers[i], 20000);
+    model.latency = 12;
+  endtask
+
+  // a forced finish whose mark waits behind a refusing crossbar while RECOPY_LIMIT is raised above the passes made.
+  // The channel asked for the mark before the write, so its pass starts only after the mark, and the re-copy read
+  // leaves behind the requests that were in S3 and the egress queue while the crossbar refused them.
+  task automatic forced_mark_wait(input int channel, input int trial);
+    page_key_t key;
+    line_addr_t last;
+    command_record record;
+    longint fence_accept;
+    int waited;
+    key = fresh_page(roomy_set(3));
+    last = line_address(key, LINES - 1);
+    wait_quiet(5000);
+    write_register(REG_RECOPY_LIMIT, 64'd0);
+    model.hold_line[last] = 1;
+    migrate_and_wait(key, channel);
+    wait_held(last, 20000);
+    wait_copy_writes(key, LINES - 1, 20000);
+    host_write(last);
+    wait_host_idle(2000);
+
+    // plain reads keep the request pipeline full
+    host_write_percent = 0;
+    host_migrating_percent = 0;
+    host_redirected_percent = 0;
+    host_rate = 1000;
+    model.hold_line.delete(last);
+    model.release_held(last, 0, cycle + 1 + trial);
+    while (model.pages[key].copy_writes < LINES)
+      @(posedge clk_core);
+    ready_mode = READY_NEVER;
+    send_command(CMD_WRITE_REG, register_arguments(REG_RECOPY_LIMIT, 64'd7), record);
+    wait_cycles(80 + 7 * trial);
+    fence_accept = -1;
+    if (model.host_fifo.size() < 3)
+      model.error($sformatf("channel %0d: only %0d host requests waited behind the refusing crossbar", channel,
+                            model.host_fifo.size()));
+    else
+      fence_accept = model.host_fifo[2].accept_cycle;
+    ready_mode = READY_ALWAYS;
+
+    waited = 0;
+    while (model.copy_read_count[last] < 2 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.host_fifo.size() > 0 && model.host_fifo[0].accept_cycle <= fence_accept)
+      model.error($sformatf("channel %0d: the re-copy read of a forced finish left egress ahead of the host request accepted at cycle %0d, which was in S3 before the mark",
+                            channel, model.host_fifo[0].accept_cycle));
+    wait_answer(record, 20000);
+    wait_commit(key, 20000);
+    host_rate = 0;
+    wait_host_idle(5000);
+  endtask
+
   task automatic test_channels();
     watchdog_ns = 300000;
     model.latency = 40;
@@ -2397,6 +2536,12 @@ module selayar_pme_tb;
       channel_recopy_passes(channel, 3);
     write_register(REG_RECOPY_LIMIT, 64'd7);
     channel_recopy_passes(CHANNELS - 1, 7);
+    write_register(REG_RECOPY_LIMIT, 64'd4);
+    for (int trial = 0; trial < 4; trial++)
+      recopy_turn(trial);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int trial = 0; trial < 2; trial++)
+        forced_mark_wait(channel, trial);
     write_register(REG_RECOPY_LIMIT, 64'd4);
     for (int trial = 0; trial < 2; trial++)
       egress_burst(trial, 3 * trial);
