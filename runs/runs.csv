@@ -56,3 +56,4 @@ route_eco_cg,2026-12-26,7b446a8,ECO stage (7b446a8's script with router markers 
 signoff_cg,2026-12-26,7b446a8,whole sign-off of run route_eco_cg's final database on 12 threads (stopped after 46 min: routing DRC and LVS fail on the missing patch wires; setup -91.8 ps at SS on 55 endpoints; hold -11.5 ps at FF; 86 slew pins at SS),-91.8,,-1671,-11.5,,,,
 route_eco_cj,2026-12-26,74c8ab0,ECO stage with hold cells moved beside their loads and no extraction after routing on clean_c's routed database on 14 threads (estimates after legalization; router at 3 violations from about pass 25 to pass 49 on M2 beside u_lookup.u_desc_ram; not ended at landing),-0.9,,,10.0,,,,
 ci_7dff4f8,2026-12-26,7dff4f8,.ci/run in a clean clone on eight threads beside a tree stage on twelve (9 of 9 passed; 900 s; function 202 s; flow through detailed placement 798 s; early 92 s),,,,,,,,
+mutants_a6da68d,2026-12-26,a6da68d,signoff run --only bench and mutants on the working tree of a6da68d on three threads (bench 16 of 16; mutants 2 of 2: 27 of 30 and 19 of 20 caught; survivors 26 27 28 105),,,,,,,,

@@ -89,7 +89,7 @@ the edge at which `rsp_in_ready` returns after a reset (runs/mutants.rst).
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); survivors 26, 27, 28, 90, 105, 110, mutant 94 now caught (runs/mutants.rst) | signoff coverage, mutants; mutants_7b1b73b |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 27 of 30 and 19 of 20 caught, survivors 26, 28, 105 (equivalent) and 27 (runs/mutants.rst) | signoff coverage; signoff mutants on the tree of a6da68d (run mutants_a6da68d) |
 | setup | 0 ps at SS | -172.2 ps at SS, 55 endpoints, `rsp_in_data[168]` to `u_response.port_data_q[168]` | signoff slack |
 | hold | 0 ps at SS and FF | -12.3 ps at FF, 58 endpoints (48 in shift, 3 at SS), `rsp_in_data[408]` to `u_response.port_data_q[408]` | signoff slack |
 | global route overflow | 0 | 0 | clean_c |
@@ -158,6 +158,12 @@ Open (signoff/pending):
   wire values they use (runs/tree_pad.rst), so the tree stage cannot
   balance to the routed skew; the routed-database clock step is the
   attempt that reads the routed arrivals, and it is not routed yet.
+- Mutant 27 survives. It holds channel 2's first-pass reads behind a
+  mirror write of the same page, and the RTL already holds every channel's
+  first-pass read while such a write is in S3, a rule that the
+  specification states only for re-copy reads. No check can separate the
+  mutant from the design until the specification gives the first-pass
+  rule (runs/mutants.rst).
 - The Icarus run of the clock controller bench on the final netlist fails
   one check, an unknown clock output from 28 to 32 ns after power-up
   (runs/exit_criteria.rst).
