@@ -95,11 +95,11 @@ export ECO_TCL              = $(PROJECT_DIR)/flow/eco.tcl
 
 # the ECO on the detailed-routed database (flow/route_eco.tcl): the clock
 # step and the repairs on the routed parasitics, new hold cells moved beside
-# their loads, then a detailed routing that keeps the wires of unchanged
-# nets (ROUTE_ECO_REROUTE = all; full routes every net again); the stage
-# fails while router violations remain
+# their loads, then a detailed routing of the whole block along the kept
+# and the new guides (ROUTE_ECO_REROUTE = full); the stage fails while
+# router violations remain
 export PRE_FILLCELL_TCL        = $(PROJECT_DIR)/flow/route_eco.tcl
-export ROUTE_ECO_REROUTE      ?= all
+export ROUTE_ECO_REROUTE      ?= full
 export ROUTE_ECO_HOLD_AT_LOAD ?= 1
 
 # final

@@ -686,10 +686,14 @@ puts "route_eco: [dict size $reroute] nets to reroute: $changed_nets changed,\
 
 global_route -end_incremental
 
-# Every net keeps its route guides, and the router starts from the kept
-# wires and reroutes the nets that have none. With ROUTE_ECO_REROUTE = full
-# every signal net loses its wires and the whole block is routed again.
-set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "all" }]
+# The detailed router routes every net that has route guides again, wires
+# or not. With the kept wires in place (ROUTE_ECO_REROUTE = all) its track
+# assignment still covered every net, its first pass left 31,478
+# violations, as many as a whole reroute, and its third pass stopped with
+# DRT-1231 (a pin without access point) on a net that the stage had not
+# changed. With full, the default, every signal net loses its wires and
+# the router routes the whole block along the kept and the new guides.
+set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "full" }]
 if { $reroute_mode ni {all full} } {
   error "route_eco: ROUTE_ECO_REROUTE is $reroute_mode, not all or full"
 }

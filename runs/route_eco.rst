@@ -545,11 +545,47 @@ router's patch rectangles (``NEW M2 ( 3069 3825 ) RECT ( -23 -9 0 9 )``).
      - 48
      - 0 in 39 s
 
-So the breaks that the earlier modes met on the small block and the
-million violations on the level came from the extraction, not from the
-router. flow/route_eco.tcl now runs the extraction in a process of its
-own (flow/route_eco_extract.tcl) and reads its SPEF for each corner, and
-the router keeps the wires and guides of every unchanged net
-(``ROUTE_ECO_REROUTE = all``, now the default in flow/config.mk). The
-``changed`` and ``held`` modes, which worked round the broken wires, are
-gone; ``full`` stays. The mode has not yet run on the level.
+So the breaks that the earlier modes met on the small block came from the
+extraction, not from the router. flow/route_eco.tcl now runs the
+extraction in a process of its own (flow/route_eco_extract.tcl) and reads
+its SPEF for each corner. The ``changed`` and ``held`` modes, which worked
+round the broken wires, are gone.
+
+Two more trials on the small block, with the separate extraction, showed
+what the router does with kept wires. A detailed routing of the unchanged
+block left 4 violations after its first pass, against 63 in the stock
+flow's own first routing, which fits a router that routes every net again
+along the same guides and finds nearly the same wires. With the guides of
+the 240 kept nets cleared, so that only the 78 changed nets and those that
+the global router dropped had guides, the router left 49, 11 and then 5 to
+24 violations and ended its 64 passes with 21 (1,284 s on one thread).
+It leaves the wires of nets without guides as they are, and it did not
+clear the violations against them.
+
+Run route_eco_ca
+~~~~~~~~~~~~~~~~
+
+The stage with the separate extraction and ``ROUTE_ECO_REROUTE = all``
+(every net keeps its wires and guides) ran on the routed database of this
+session's build in an empty build folder (stages through detailed routing
+at 91bb63b, whose flow up to there is that of clean_c; identical figures:
+8,327 hold cells at the tree, 1,425 in the ECO on the global routes,
+33,197 violations after the first routing pass and 0 at the end, in
+50 min 47 s on twelve threads). Its lines up to the routing were those
+of run route_eco_cj (extraction 54 s, the same repairs and moves, 1,152
+cells and 10,567 nets). The router then assigned tracks to all nets
+again (309,541 vertical and 230,250 horizontal wires), left 31,478
+violations after its first pass (31,766 in cj's whole reroute) and 2,553
+after its second, and stopped at the start of its third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lookup.s2_data_q\[153\]$_DFF_P_/D does not have access point
+   Error: fillcell.tcl, 16 DRT-1231
+
+The flop and its net were not among those that the stage changed. The
+stage took 27 min and wrote nothing. With kept wires the router still
+routes every net again, so ``all`` saves nothing over ``full`` on this
+version, and it meets pins without access points. The default is
+``full`` again; no mode that routes only the changed nets has ended clean
+on the level.

@@ -57,3 +57,5 @@ signoff_cg,2026-12-26,7b446a8,whole sign-off of run route_eco_cg's final databas
 route_eco_cj,2026-12-26,74c8ab0,ECO stage with hold cells moved beside their loads and no extraction after routing on clean_c's routed database on 14 threads (estimates after legalization; router at 3 violations from about pass 25 to pass 49 on M2 beside u_lookup.u_desc_ram; not ended at landing),-0.9,,,10.0,,,,
 ci_7dff4f8,2026-12-26,7dff4f8,.ci/run in a clean clone on eight threads beside a tree stage on twelve (9 of 9 passed; 900 s; function 202 s; flow through detailed placement 798 s; early 92 s),,,,,,,,
 mutants_a6da68d,2026-12-26,a6da68d,signoff run --only bench and mutants on the working tree of a6da68d on three threads (bench 16 of 16; mutants 2 of 2: 27 of 30 and 19 of 20 caught; survivors 26 27 28 105),,,,,,,,
+route_eco_ca,2026-12-26,7dff4f8,ECO stage with the extraction in a process of its own and ROUTE_ECO_REROUTE = all on this session's routed database (identical to clean_c's) on 14 threads (track assignment over all nets; 31478 then 2553 router violations; stopped at the third pass with DRT-1231 on an unchanged flop's D pin; 27 min; no database),,,,,,,,
+base_8ch_e,2026-12-26,91bb63b,synthesis to detailed routing in an empty build folder on twelve threads (identical to clean_c: 8327 hold cells at the tree; 1425 in the ECO on the global routes; 33197 then 0 router violations; place 11 min; tree 15 min; global route 9 min; detailed route 50 min 47 s),,,,0,0,,
