@@ -103,4 +103,4 @@ export ROUTE_ECO_REROUTE      ?= full
 export ROUTE_ECO_HOLD_AT_LOAD ?= 1
 
 # final
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_eco.tcl

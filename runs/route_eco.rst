@@ -589,3 +589,88 @@ routes every net again, so ``all`` saves nothing over ``full`` on this
 version, and it meets pins without access points. The default is
 ``full`` again; no mode that routes only the changed nets has ended clean
 on the level.
+
+Run eco_full
+~~~~~~~~~~~~
+
+The same database then went through the stage with ``ROUTE_ECO_REROUTE =
+full`` on twelve threads, the count of the project's clean builds, and on
+through the final stages (``make finish``). The lines up to the routing
+were again those of run route_eco_cj. The router's passes left 32,381,
+6,117, 4,994, 158, 16, 5, 5, then 2 for eleven passes, and 0 at the
+twentieth, in 2,620 s; the stage took 50 min 53 s at up to 35.5 GB.
+
+``signoff run signoff/selayar_pme.toml -j 12 --record`` on its final
+database (28 min) passed 25 checks, among them LVS, routing, DRC,
+equivalence and gate simulation. Electrical and clocks passed every item;
+they and the record failed only on their pending rows, which covered
+nothing any more. Slack stayed open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.06435 ns (at least 0), u_response.copy_valid_q$_SDFF_PN0_/QN to u_egress.out_data_q[235]$_DFF_P_/D; 32 of 26895 endpoints miss, by 0.8219 ns in all
+   fail hold/func/FF: -0.016028 ns (at least 0), u_mirror.hold_q[157]$_DFF_P_/QN to u_mirror.hold_q[213]$_DFF_P_/SI; 13 of 26856 endpoints miss, by 0.08889 ns in all
+   fail hold/func/TT: -0.002308 ns (at least 0), the same path; 1 endpoint
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean_c
+     - eco_full
+   * - setup at SS
+     - -172.2 ps, 55 endpoints
+     - -64.4 ps, 32 endpoints
+   * - hold at FF
+     - -12.3 ps, 58 endpoints
+     - -16.0 ps, 13 endpoints
+   * - slew pins over 320 ps at SS
+     - 34
+     - 0
+   * - port registers over 50 ps (sign-off)
+     - 2
+     - 0
+   * - port registers over 30 ps (check_targets)
+     - 217
+     - 0 (worst +24.7 ps)
+   * - clk_core skew (check_targets)
+     - 156.1 ps
+     - 153.9 ps
+
+The setup misses are the egress paths that run route_eco_cg also lost to
+its whole reroute, on nets that the stage does not change: the worst
+starts at ``u_response.copy_valid_q`` and passes four buffers of the
+placement's repair and three OA and NAND cells of RVT. The hold misses
+are flop-to-flop scan links and memory-write paths whose launch and
+capture clocks lie about 75 ps apart at FF (211.2 and 286.1 ps for the
+worst, which has no cell between QN and SI); the stage's hold repair had
+left them 10 ps of margin on estimates before the reroute gave them other
+wires.
+
+Threshold swaps before the final views
+--------------------------------------
+
+Every cell flavour of the kit has the same layout apart from its
+implants, so a swap between RVT, LVT and SLVT moves no pin and no wire
+and needs no routing. flow/final_eco.tcl runs as the final report's
+first hook, on the routed and filled database: it extracts 6_1_fill.odb
+in a process of its own, moves every cell on the data part of a setup
+miss at SS to SLVT (each master's twin is taken only where its size and
+pin boxes equal its own), repeats that until no miss is left or no cell
+can move, and then moves cells on hold misses at FF one flavour slower,
+keeping each such swap only where setup at SS stays met. A trial on run
+eco_full's database gave:
+
+.. code-block:: text
+
+   final_eco: routed: setup -64.4 ps at SS, hold -16.0 ps at FF, 0 slew violations
+   final_eco: setup round 1, 217 cells to SLVT: setup 2.7 ps at SS, hold -16.0 ps at FF, 0 slew violations
+   final_eco: hold round 1, 5 cells one flavour slower: setup 2.7 ps at SS, hold -16.0 ps at FF, 0 slew violations
+
+The hold misses stay: the worst has no cell between the two flops to
+slow down, and the others need more delay than a slower flavour gives.
+Two faults of the first trials were fixed on the way: the path's pins run
+from the endpoint back, so the first version walked into the clock tree,
+and a path list from the timer is freed by its next query, which crashed
+the tool in ``sta::Path::vertex`` when a hold swap was checked inside the
+loop over those paths.
