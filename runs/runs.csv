@@ -59,3 +59,8 @@ ci_7dff4f8,2026-12-26,7dff4f8,.ci/run in a clean clone on eight threads beside a
 mutants_a6da68d,2026-12-26,a6da68d,signoff run --only bench and mutants on the working tree of a6da68d on three threads (bench 16 of 16; mutants 2 of 2: 27 of 30 and 19 of 20 caught; survivors 26 27 28 105),,,,,,,,
 route_eco_ca,2026-12-26,7dff4f8,ECO stage with the extraction in a process of its own and ROUTE_ECO_REROUTE = all on this session's routed database (identical to clean_c's) on 14 threads (track assignment over all nets; 31478 then 2553 router violations; stopped at the third pass with DRT-1231 on an unchanged flop's D pin; 27 min; no database),,,,,,,,
 base_8ch_e,2026-12-26,91bb63b,synthesis to detailed routing in an empty build folder on twelve threads (identical to clean_c: 8327 hold cells at the tree; 1425 in the ECO on the global routes; 33197 then 0 router violations; place 11 min; tree 15 min; global route 9 min; detailed route 50 min 47 s),,,,0,0,,
+eco_full,2026-12-26,790a140,ECO stage with ROUTE_ECO_REROUTE = full on this session's routed database on twelve threads then the final stages (0 router violations after 20 passes; routing 2620 s; stage 50 min 53 s; 35.5 GB),,,,,,0,,
+signoff_eco_full,2026-12-27,790a140,whole sign-off with --record of run eco_full's final database on twelve threads (SIGNOFF FAIL only on the stale pending rows of clocks electrical and record; slack open: setup -64.4 ps at SS on 32 endpoints; hold -16.0 ps at FF on 13; 28 min),-64.4,,-822,-16.0,,0,9649.6,68863
+eco_vt,2026-12-27,9bcb1d6,final stages with the threshold swaps of flow/final_eco.tcl on run eco_full's routed database (217 cells to SLVT; 5 one flavour slower; setup +2.7 ps at SS on the flow's extraction),2.7,,,-16.0,,0,,
+signoff_eco_vt,2026-12-27,9bcb1d6,whole sign-off with --record of run eco_vt's final database on twelve threads (SIGNOFF OPEN: 27 passed; open slack on hold only: -16.0 ps at FF on 11 endpoints; setup +13.8 ps at SS; 32 min),13.8,,0,-16.0,,0,9649.6,68863
+ci_9bcb1d6,2026-12-27,9bcb1d6,.ci/run in a clean clone on eight threads beside a whole sign-off on twelve (9 of 9 passed; 1481 s),,,,,,,,

@@ -18,92 +18,83 @@ This is release 1.0 (doc/release_notes.rst). The level is not signed off.
 
 ![Routed layout](runs/selayar_pme_layout.png)
 
-The picture is the routed database of run clean_c (a clean build of
-commit c6fc8d9), drawn by flow/images.tcl and scaled to
-652 pixels with ImageMagick: the macro field in the south, the tag and
-descriptor SRAMs with the two bitmap register files in the south-west, the
-line buffer pair and, 4.27 um above it, the mirror pair around their
-29.2 um channel in the south-east, the response port register band just
-above the mirror pair, and the bus stage columns at one and two thirds of
-the width.
+The picture is the final database of run eco_vt, drawn by flow/images.tcl
+and scaled to 652 pixels with ImageMagick: the macro field in the south,
+the tag and descriptor SRAMs with the two bitmap register files in the
+south-west, the line buffer pair and, 4.27 um above it, the mirror pair
+around their 29.2 um channel in the south-east, the response port
+register band just above the mirror pair, and the bus stage columns at
+one and two thirds of the width.
 
 ## Status
 
-The level is not signed off. The whole `signoff run` of `make signoff` on
-the routed database of run clean_c, a clean build of commit c6fc8d9, ends
-SIGNOFF FAIL (runs/clean_c.rst): 23 checks pass; routing fails only
-because its pending row from clean_b had nothing left to cover (the row
-is removed), the figure record fails because runs/signoff.csv still holds
-clean_b's figures, and slack, clocks and electrical are open. Setup misses by 172.2 ps at SS on 55
-endpoints, all response port inputs behind the hold cells of the ECO on
-the global routes; hold misses by 12.3 ps at FF on 58 endpoints at the
-same registers; 34 scan-enable pins of the response band are over the
-slew limit by up to 37.4 ps. The detailed router ended with 0 violations,
-and LVS, equivalence, DRC, gate simulation on the final netlist,
-power, static IR drop, bench, coverage and mutants pass. The clock tree
-misses its skew and window (clk_core skew 156.1 ps, insertion 253.0 to
-409.1 ps). The level builds from a clean clone
-to GDS and through the sign-off with `make signoff NUM_CORES=12` in
-5 h 15 min (18,888 s, run clean_c, before the routed-database ECO was a
-stage of make; that stage adds about 2 h 20 min), and the target exits
-non-zero while misses stand. With the stage in make, a build from a clean
-clone at the head of main has not been run; it stops at the stage if the
-router leaves violations, as run route_eco_cj may.
+The level is not signed off. The whole `signoff run` on the final
+database of run eco_vt ends SIGNOFF OPEN (runs/route_eco.rst): 27 checks
+pass, and only slack is open, on hold. Hold misses by 16.0 ps at FF on 11
+endpoints in func and capture and 17 in shift (-2.3 ps at TT on one),
+all flop-to-flop scan links and memory writes whose launch and capture
+clocks lie about 75 ps apart; the worst, `u_mirror.hold_q[157]` QN to
+`u_mirror.hold_q[213]` SI, has no cell between the two flops. Setup
+passes at every corner and mode (+13.8 ps at SS), and electrical, clocks,
+LVS, routing, DRC, equivalence, gate simulation, power, static IR drop,
+bench, coverage, mutants and the constraint checks pass. The project's
+scripts give: the scan shift passes through all 24 chains of the final
+netlist, the four-state run passes, and scripts/check_targets.tcl fails on
+the clock tree (clk_core skew 153.9 ps, insertion 253.4 to 407.3 ps,
+clk_xbar insertion from 268.7 ps) while port registers, SLVT share and
+chains pass.
 
-The ECO on the detailed-routed database (flow/route_eco.tcl) is now a
-stage of `make`, ahead of the fill cells (flow/config.mk). It extracts the
-routed database, runs a clock step on the routed arrivals (leaf delay
-cells out behind late leaves, port registers 30 ps off the domain mean
-moved to nearer leaves), repairs slew, setup and hold, moves new hold
-cells beside their loads, legalizes, and routes the whole block again
-along the kept and new guides; it fails while router violations remain.
-On clean_c's routed database (run route_eco_cg) its routing ended with 0
-router violations after 2 h 10 min, but the stage then extracted the
-routed database to report it, which dropped the router's patch wires, and
-the sign-off of that database, stopped 46 minutes in, failed routing, DRC
-and LVS; it also showed 86 slew misses behind hold cells that
-legalization had put on free sites in the macro field, and setup at SS
-of -91.8 ps. The stage no longer extracts after routing and now moves new
-hold cells beside their loads; that version (run route_eco_cj) reached
-setup -0.9 ps at SS and hold +10.0 ps at FF on estimates after
-legalization, and its routing then stood at 3 violations from about its
-25th pass to its 49th, all M2 spacing against the east edge of the
-descriptor SRAM; it had not ended when these figures were written, and
-has not been signed off (runs/route_eco.rst).
+Run eco_vt is `make` in an empty build folder on this machine followed by
+`signoff run signoff/selayar_pme.toml -j 12 --record` and the scripts of
+`make signoff`, in steps rather than as one `make signoff` in a clean
+clone: synthesis to detailed routing at commit 91bb63b (1 h 27 min on
+twelve threads, the figures of clean_c again), the ECO on the routed
+database at 790a140 (51 min), and the final stages at 9bcb1d6 (9 min); the
+flow files of those stages are the same at 9bcb1d6. The sign-off took
+32 min.
+
+The ECO on the detailed-routed database is a stage of `make`, ahead of
+the fill cells (flow/route_eco.tcl). It extracts the routed database in an
+openroad process of its own, since an extraction in the stage's session
+rewrote the wires, runs a clock step on the routed arrivals, repairs slew,
+setup and hold on the routed parasitics, moves new hold cells beside their
+loads, legalizes, and routes the whole block again; it fails while
+router violations remain. No mode that routes only the changed nets ended
+clean on this version of the router (runs/route_eco.rst). The final report
+then begins with threshold swaps on the routed and extracted database
+(flow/final_eco.tcl): cells on setup misses go to SLVT and cells on hold
+misses one flavour slower, which moves no pin or wire. In run eco_vt the
+whole reroute ended with 0 violations after 20 passes, left setup at SS
+at -64.4 ps on egress paths that it had given other wires, and 217 swaps
+to SLVT took that to +13.8 ps at sign-off.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
 DR-22). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Figures are from run clean_c unless the row says otherwise
-(runs/clean_c.rst), `make signoff NUM_CORES=12` in a clean clone of commit
-c6fc8d9. The flow at the head of main differs from that run's in the
-routed-database ECO stage, which `make` now runs after the detailed
-routing and whose result has not been signed off; scripts/check_targets.tcl
-now finds the port registers through scripts/port_registers.tcl, with the
-same result on clean_c's database, and the bench has one more check, on
-the edge at which `rsp_in_ready` returns after a reset (runs/mutants.rst).
+Figures are from run eco_vt unless the row says otherwise (its sign-off
+at 9bcb1d6, runs/route_eco.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 27 of 30 and 19 of 20 caught, survivors 26, 28, 105 (equivalent) and 27 (runs/mutants.rst) | signoff coverage; signoff mutants on the tree of a6da68d (run mutants_a6da68d) |
-| setup | 0 ps at SS | -172.2 ps at SS, 55 endpoints, `rsp_in_data[168]` to `u_response.port_data_q[168]` | signoff slack |
-| hold | 0 ps at SS and FF | -12.3 ps at FF, 58 endpoints (48 in shift, 3 at SS), `rsp_in_data[408]` to `u_response.port_data_q[408]` | signoff slack |
-| global route overflow | 0 | 0 | clean_c |
-| detailed route, DRC | no violations | 0 router violations after 18 passes; DRC 3 of 3 items | signoff routing, drc |
-| starting utilization | 52% | 51.9% (60% at the end) | clean_c floorplan |
+| setup | 0 ps at SS | +13.8 ps at SS (+132.9 at TT, +189.6 at FF); -64.4 ps before the threshold swaps | signoff slack |
+| hold | 0 ps at SS and FF | -16.0 ps at FF, 11 endpoints in func and capture, 17 in shift, `u_mirror.hold_q[157]` QN to `u_mirror.hold_q[213]` SI; -2.3 ps at TT on one; +14.7 ps at SS | signoff slack |
+| global route overflow | 0 | 0 | eco_vt, global route |
+| detailed route, DRC | no violations | 0 router violations (20 passes of the ECO's whole reroute); DRC 3 of 3 items | signoff routing, drc |
+| starting utilization | 52% | 51.9% (59.8% at the end) | floorplan check, signoff figures |
 | outline | north-south 1.25 x east-west, die at most 34,400 um2 | 165.73 x 207.17 um, 34,335 um2 | signoff figures |
 | scan chains | 24, lengths within 5%, shift through each | 24 of 524 to 525 flops, one lockup latch; all 24 shift on the final netlist | scan_shift_sim, check_targets |
-| SLVT share | at most 32% of cells | 8.6% (5,843 of 67,815 cells) | check_targets |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.0 to 409.1 ps (mean 333.9), clk_xbar 268.2 to 305.5 ps | check_targets |
-| skew | at most 80 ps a domain | clk_core 156.1 ps, clk_xbar 37.2 ps | check_targets |
-| port registers | within 30 ps of the domain mean | up to +54.7 ps, 217 of 2,400 outside; sign-off 54.1 ps against its 50 ps (2 registers) | check_targets, signoff clocks |
-| clock pin slew | at most 60 ps at TT (sign-off) | passes | signoff clocks |
-| slew | at most 320 ps | 34 pins over at SS (25 at TT, 33 at FF), worst `u_response.copy_data_q[160]/SE` 357.4 ps, all scan-enable pins of the response band | signoff electrical |
-| static IR drop | at most 3% | 2.76% (VSS, 19.3 mV), VDD 2.13% | signoff ir |
+| SLVT share | at most 32% of cells | 8.7% (6,001 of 68,863 cells) | check_targets |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.4 to 407.3 ps (mean 333.0), clk_xbar 268.7 to 305.2 ps | check_targets |
+| skew | at most 80 ps a domain | clk_core 153.9 ps, clk_xbar 36.5 ps | check_targets |
+| port registers | within 30 ps of the domain mean | 2,400 registers, worst +24.7 ps; sign-off passes | check_targets, signoff clocks |
+| clock pin slew | at most 60 ps at TT (sign-off) | passes (36.9 ps) | signoff clocks |
+| slew | at most 320 ps | passes at every corner | signoff electrical |
+| static IR drop | at most 3% | 2.76% (19.3 mV) | signoff ir |
 | power | (figure) | 88.1 mW on the workload window at TT | signoff power |
 
 Closed: specification and review table, both protocol models (`make
@@ -112,52 +103,39 @@ testbench on the RTL and on the final netlist's controller cells, the
 top-level testbench with its reference model, coverage and mutants over
 their bars, the four-state run from reset, the floorplan and outline, LVS,
 routing with 0 router violations, equivalence, DRC, gate simulation of the
-final netlist, power and static IR drop, the scan shift of every chain on the final netlist, the hand-off
-views with `make handoff`, and `make signoff` from a clean clone with its
-wall time.
+final netlist, power and static IR drop, setup, slew, the sign-off's clock
+checks, the port register window, the scan shift of every chain on the
+final netlist, the figure record, the hand-off views with `make handoff`
+(last written from run clean_c), and CI within 20 minutes.
 
 Open (signoff/pending):
-- Setup at SS: -172.2 ps on 55 endpoints, all response port inputs. The
-  ECO on the global routes reached +10.6 ps, then put in 1,425 hold cells
-  (3,500 in clean_b), up to six a bit, for the response port registers,
-  which are clocked later than the inputs' reference register at FF; after
-  routing those cells cost more than their estimate (runs/clean_c.rst).
-  Hold at FF: -12.3 ps on 58 endpoints at the same registers.
-- Clock tree: clk_core skew 156.1 ps (clean_b 204.1) and insertion 253.0
-  to 409.1 ps, clk_xbar from 268.2 ps, port registers up to +54.7 ps from
-  the domain mean, 217 of 2,400 outside 30 ps (sign-off: 2 over its 50 ps,
-  +54.1 ps at SS, against 280 in clean_b). Four attempts before this release
-  missed the skew and window: SLVT gates and multiplexer with root
-  padding, gate cloning, clock wires estimated at the platform's values
-  (route_e, clean_a), and the tree balance after the tree (clean_b). The
-  fifth, leaf equalization (runs/tree_pad.rst), is the tree of clean_c:
-  35 repeaters on late leaves' long wires and 892 delay cells ahead of
-  early leaves, with 8,327 hold cells at the tree stage against 11,492.
-- Slew: 34 scan-enable pins of the response band over 320 ps at SS, worst
-  357.4 ps, on net11323 (81 loads behind one BUFx10 of the placement's
-  repair). The ECO on the routed database removed every slew violation on
-  estimates (runs/route_eco.rst).
-- Figure record: runs/signoff.csv holds clean_b's figures, and clean_c's
-  cell area, setup and wire length lie outside their bands; no
-  `signoff run --record` has been made on clean_c's database.
-- The ECO on the detailed-routed database is a stage of make with a
-  whole detailed reroute (about 2 h 20 min on 12 to 14 threads). Routing
-  only the changed nets did not end clean: modes that kept wires as
-  normal nets broke them in the router, and the held mode (kept nets as
-  special wires) stayed at 27 to 54 violations from its 18th to its 41st
-  pass on clean_c's database. The whole reroute ended with 0 router
-  violations (run route_eco_cg), but that run's database lost its patch
-  wires to an extraction after routing, and it missed setup at SS by
-  91.8 ps, partly on egress nets that the stage had not changed but the
-  reroute gave other wires. The corrected stage (run route_eco_cj) stood
-  at 3 router violations, M2 spacing on the descriptor SRAM's east edge,
-  from about its 25th pass to its 49th; it had not ended, and has not been
-  signed off (runs/route_eco.rst).
-- Clock tree balance: placement estimates of the clock arrivals follow the
-  routed ones with about 11 ps of deviation per register whatever clock
-  wire values they use (runs/tree_pad.rst), so the tree stage cannot
-  balance to the routed skew; the routed-database clock step is the
-  attempt that reads the routed arrivals, and it is not routed yet.
+- Hold at FF: -16.0 ps on 11 endpoints in func and capture and 17 in
+  shift. The ECO's hold repair left 10 ps of margin on estimates, and its
+  whole reroute gave these flop-to-flop links other wires; their launch
+  and capture clocks lie about 75 ps apart at FF. A threshold swap cannot
+  slow a link with no cell on it; a fix needs delay cells and so another
+  routing.
+- Clock tree (targets_final): clk_core skew 153.9 ps against 80 and
+  insertion 253.4 to 407.3 ps against 270 to 350, the SRAM clock pins at
+  both ends; clk_xbar's earliest register 1.3 ps before the window. Six
+  attempts have missed: SLVT gates and multiplexer with root padding, gate
+  cloning, clock wires estimated at the platform's values (route_e,
+  clean_a), the tree balance after the tree (clean_b), the leaf
+  equalization of clean_c (runs/tree_pad.rst), and the routed-database
+  clock step, which brought every port register within 30 ps of the mean
+  (runs/route_eco.rst). Placement estimates of the clock arrivals follow
+  the routed ones with about 11 ps of deviation per register whatever
+  clock wire values they use, so the tree stage cannot balance to the
+  routed skew.
+- The ECO on the detailed-routed database routes the whole block again
+  (about 45 minutes), because the router routes every net that has
+  guides: with kept wires it still assigned tracks to every net and then
+  stopped on DRT-1231, and nets without guides kept violations that it
+  did not clear (runs/route_eco.rst). The whole reroute moves the timing
+  of nets that the stage did not change, which the threshold swaps
+  recover for setup but not for hold.
+- `make signoff` has not been run as one target in a clean clone since
+  clean_c; run eco_vt ran its steps in an empty build folder.
 - Mutant 27 survives. It holds channel 2's first-pass reads behind a
   mirror write of the same page, and the RTL already holds every channel's
   first-pass read while such a write is in S3, a rule that the
@@ -202,7 +180,9 @@ and `signoff run --early` on the placed database. Its last line counts the
 steps passed and failed. On commit 7dff4f8 it passed 9 of 9 in 15 minutes
 (900 s) in a clean clone on eight threads, beside a tree stage on twelve
 (run ci_7dff4f8): the function checks took 202 s and the flow through
-detailed placement 798 s, beside them, then the early sign-off 92 s. On
+detailed placement 798 s, beside them, then the early sign-off 92 s; on
+9bcb1d6, beside a whole sign-off on twelve threads, it took 25 minutes
+(1,481 s, run ci_9bcb1d6). On
 an earlier machine the same steps had taken 37 to 41 minutes (runs
 ci_cb3ca9b and ci_d8b8383), mostly in global placement, which took
 5.5 minutes here.
