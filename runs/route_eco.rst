@@ -674,3 +674,30 @@ from the endpoint back, so the first version walked into the clock tree,
 and a path list from the timer is freed by its next query, which crashed
 the tool in ``sta::Path::vertex`` when a hold swap was checked inside the
 loop over those paths.
+
+Run eco_vt
+~~~~~~~~~~
+
+The final stages ran again on run eco_full's routed database with
+flow/final_eco.tcl as the final report's first hook (commit 9bcb1d6,
+twelve threads, 9 min), with the same 217 swaps to SLVT and 5 to slower
+flavours as in the trial. ``signoff run signoff/selayar_pme.toml -j 12
+--record`` on its final database (32 min) ended:
+
+.. code-block:: text
+
+   OPEN  slack        57 of 63 items passed
+           fail hold/func/FF: -0.016028 ns (at least 0), u_mirror.hold_q[157]$_DFF_P_/QN to u_mirror.hold_q[213]$_DFF_P_/SI; 11 of 26856 endpoints miss, by 0.06675 ns in all
+           fail hold/shift/FF: -0.016028 ns (at least 0), the same path; 17 of 26890 endpoints miss, by 0.0745 ns in all
+           fail hold/func/TT: -0.002308 ns (at least 0), the same path; 1 of 26856 endpoints miss
+   PASS  clocks       21 of 21 items passed
+   SIGNOFF OPEN selayar_pme (not signed off): 27 passed; open: slack
+
+Setup came to +13.8 ps at SS in func and capture (+2.7 ps in the
+flow's own timing before the final extraction), and hold at SS to
++14.7 ps. The figure record was written by this run. The project's
+scripts on the same database: the scan shift passed all 24 chains, the
+four-state run passed, and scripts/check_targets.tcl failed on clk_core
+skew (153.9 ps), clk_core insertion (253.4 to 407.3 ps) and clk_xbar
+insertion (268.7 to 305.2 ps), with port registers (worst +24.7 ps), SLVT
+share (8.7%) and chains passing.
