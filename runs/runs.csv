@@ -64,3 +64,4 @@ signoff_eco_full,2026-12-27,790a140,whole sign-off with --record of run eco_full
 eco_vt,2026-12-27,9bcb1d6,final stages with the threshold swaps of flow/final_eco.tcl on run eco_full's routed database (217 cells to SLVT; 5 one flavour slower; setup +2.7 ps at SS on the flow's extraction),2.7,,,-16.0,,0,,
 signoff_eco_vt,2026-12-27,9bcb1d6,whole sign-off with --record of run eco_vt's final database on twelve threads (SIGNOFF OPEN: 27 passed; open slack on hold only: -16.0 ps at FF on 11 endpoints; setup +13.8 ps at SS; 32 min),13.8,,0,-16.0,,0,9649.6,68863
 ci_9bcb1d6,2026-12-27,9bcb1d6,.ci/run in a clean clone on eight threads beside a whole sign-off on twelve (9 of 9 passed; 1481 s),,,,,,,,
+handoff_eco_vt,2026-12-27,b92aca3,make handoff from run eco_vt's final database on four threads (13 views and the manifest; SDC reference pins and mean clock arrivals renewed),,,,,,,,

@@ -106,7 +106,7 @@ routing with 0 router violations, equivalence, DRC, gate simulation of the
 final netlist, power and static IR drop, setup, slew, the sign-off's clock
 checks, the port register window, the scan shift of every chain on the
 final netlist, the figure record, the hand-off views with `make handoff`
-(last written from run clean_c), and CI within 20 minutes.
+(written from run eco_vt), and CI within 20 minutes.
 
 Open (signoff/pending):
 - Hold at FF: -16.0 ps on 11 endpoints in func and capture and 17 in
@@ -161,7 +161,7 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run clean_c's database (scripts at commit 9962eeb).
+run eco_vt's final database (scripts at commit b92aca3).
 
 ## Tests
 
