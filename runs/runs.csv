@@ -65,3 +65,4 @@ eco_vt,2026-12-27,9bcb1d6,final stages with the threshold swaps of flow/final_ec
 signoff_eco_vt,2026-12-27,9bcb1d6,whole sign-off with --record of run eco_vt's final database on twelve threads (SIGNOFF OPEN: 27 passed; open slack on hold only: -16.0 ps at FF on 11 endpoints; setup +13.8 ps at SS; 32 min),13.8,,0,-16.0,,0,9649.6,68863
 ci_9bcb1d6,2026-12-27,9bcb1d6,.ci/run in a clean clone on eight threads beside a whole sign-off on twelve (9 of 9 passed; 1481 s),,,,,,,,
 handoff_eco_vt,2026-12-27,b92aca3,make handoff from run eco_vt's final database on four threads (13 views and the manifest; SDC reference pins and mean clock arrivals renewed),,,,,,,,
+ci_7ccd6b9,2026-12-27,7ccd6b9,.ci/run in a clean clone on eight threads alone (9 of 9 passed; 1191 s; flow through detailed placement 1061 s),,,,,,,,
