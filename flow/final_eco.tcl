@@ -88,6 +88,8 @@ proc swap_cell { inst master } {
 vt_report "routed"
 
 # setup: cells on missing paths at SS go to the fastest flavour
+proc setup_swaps { label } {
+set block [ord::get_db_block]
 set swapped 0
 for { set round 1 } { $round <= 10 } { incr round } {
   set names {}
@@ -112,11 +114,14 @@ for { set round 1 } { $round <= 10 } { incr round } {
     }
   }
   incr swapped $changed
-  vt_report "setup round $round, $changed cells to SLVT"
+  vt_report "$label, setup round $round, $changed cells to SLVT"
   if { $changed == 0 } {
     break
   }
 }
+return $swapped
+}
+set swapped [setup_swaps "routed"]
 
 # hold: cells on missing paths at FF go one flavour slower, kept only where
 # setup at SS stays as it was
@@ -164,3 +169,11 @@ for { set round 1 } { $round <= 3 && [worst_slack fast min] < 0 } { incr round }
   }
 }
 puts "final_eco: $swapped swaps to SLVT for setup, $slowed slower swaps for hold"
+
+# delay cells where hold at FF still misses, then the setup swaps again on
+# the parasitics extracted after them
+source [file join [file dirname [file normalize [info script]]] hold_eco.tcl]
+if { $::hold_eco_total > 0 } {
+  set again [setup_swaps "after the hold cells"]
+  puts "final_eco: $again more swaps to SLVT for setup after the hold cells"
+}

@@ -701,3 +701,67 @@ four-state run passed, and scripts/check_targets.tcl failed on clk_core
 skew (153.9 ps), clk_core insertion (253.4 to 407.3 ps) and clk_xbar
 insertion (268.7 to 305.2 ps), with port registers (worst +24.7 ps), SLVT
 share (8.7%) and chains passing.
+
+Delay cells for hold on the routed database
+-------------------------------------------
+
+Run eco_vt's hold misses need more delay than a slower flavour gives,
+so flow/hold_eco.tcl, which flow/final_eco.tcl sources after the
+threshold swaps, puts delay cells in on the routed, filled and extracted
+database and routes only what they change. Each round lists the
+endpoints whose hold slack at FF is under ``HOLD_ECO_MARGIN`` (5 ps),
+puts the smallest of HB1xp67 to HB4xp67 (RVT) in front of each such load
+pin that brings the endpoint to the margin on the timer's figures, as long
+as setup at SS on that pin keeps 100 ps, legalizes with every other cell
+locked, takes the wires off the nets whose pins changed, the nets of
+non-clock cells within 1 um of a new cell in its row and the nets whose
+M1 or M2 wires cross a new cell, gives them guides by an incremental
+global routing, and routes. It then fills, extracts in a process of its
+own and reads the new parasitics; the setup swaps run once more after it.
+
+The trials ran on run eco_vt's final database (``make flow-run`` with a
+driver script that loads 6_final.odb, reads its SPEF for each corner and
+sources the file; twelve threads). The router's first three passes skip
+every net that still has wires and route only those without (the
+incremental rip-up mode that it takes when any net comes with routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - trial
+     - setting
+     - result
+   * - hold_eco_a
+     - margin 10 ps; every net keeps its guides
+     - 127 endpoints, 127 cells, 1,352 nets routed again; the track
+       assignment covered all nets (309,913 vertical wires), the first
+       pass left 5,809 violations and the second about 2,900; stopped
+       during the second pass
+   * - hold_eco_b
+     - margin 5 ps; the wired nets lose their guides for the routing and
+       get them back after it
+     - 23 cells, 196 nets; track assignment over 1,962 vertical wires;
+       1,986, 287, 230 violations, then 179 from the fifth pass on, all
+       spacing between the supply rails and pin vias of the 57 clock nets
+       that carry the tree's non-default rule (double spacing), spread
+       over the whole block and none beside a new cell; stopped at the
+       ninth pass
+   * - hold_eco_c
+     - as b; the non-default rule taken off every net for the routing and
+       put back after it; clock nets kept out of the neighbour rule
+     - 23 cells, 193 nets (46 changed, 113 beside new cells, 34 crossing
+       them); 1,800, 114, 50, 13, 12, 12, 0 violations in 1,039 s; hold at
+       FF from -16.0 to +5.5 ps and setup at SS from +2.7 to +2.5 ps in
+       the flow's timing on the new extraction; a second round found no
+       endpoint under 5 ps; 20 min in all
+
+The 179 violations of hold_eco_b are the router's reading of wires that
+it drew itself under the non-default rule, which it judges again with the
+rule's double spacing at the pin vias; the deck's spacing rules do not
+change with a routing rule. The same kind of stop was met on the small
+test block, where the router ended at 21 violations against kept wires.
+
+The 23 cells of hold_eco_c: 15 on the mirror register's scan links
+(HB1xp67 to HB3xp67), 4 on write-data pins of the low line memory, 3 on
+scan links elsewhere and 1 on a response port register's D pin.
