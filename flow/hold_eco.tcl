@@ -377,6 +377,25 @@ proc hold_eco_round { round } {
   return [llength $added]
 }
 
+# The flow's constraints time the data inputs against their PLL clocks,
+# and the shift mode against clk_scan, whose arrival at a port register
+# differs from theirs: after the first version of this ECO (run eco_hold),
+# sign-off missed hold in shift at FF by up to 0.7 ps on three response port
+# registers that the flow's timing had at +5.6 to +6.2 ps. For the ECO the
+# clocked data inputs also get the shift mode's input delays against
+# clk_scan (constraints/selayar_pme_shift.sdc), which stay for the rest of
+# the final report: an input delay with a reference pin cannot be unset.
+# On eco_hold's final database they put 10 response port registers under
+# 5 ps, the worst at +0.04 ps. test_scan_in has them in the flow's
+# constraints already.
+source /opt/signoff/sdc.tcl
+set ::hold_eco_scan_inputs [get_ports {req_in_valid req_in_header* req_in_data* req_out_ready
+  rsp_in_valid rsp_in_header* rsp_in_data* bus_in_flit*}]
+set hold_eco_scan_clock [at_mean_arrival clk_scan]
+set_input_delay {*}$hold_eco_scan_clock -max 4000 -add_delay $::hold_eco_scan_inputs
+set_input_delay {*}$hold_eco_scan_clock -min 0 -add_delay $::hold_eco_scan_inputs
+puts "hold_eco: clk_scan input delays on [llength $::hold_eco_scan_inputs] data inputs, $hold_eco_scan_clock"
+
 set ::hold_eco_total 0
 set_dont_use $::env(DONT_USE_CELLS)
 foreach master_name $::hold_eco_cells {
