@@ -765,3 +765,47 @@ test block, where the router ended at 21 violations against kept wires.
 The 23 cells of hold_eco_c: 15 on the mirror register's scan links
 (HB1xp67 to HB3xp67), 4 on write-data pins of the low line memory, 3 on
 scan links elsewhere and 1 on a response port register's D pin.
+
+Run eco_hold
+~~~~~~~~~~~~
+
+The final stages ran again on the routed database of run eco_vt's build
+folder with flow/hold_eco.tcl in the final report (commit 4802554; ``make
+do-finish``, then ``make final`` for the GDS; twelve threads). The first
+attempt stopped after the routing, since the final stage's environment
+has no FILL_CELLS; the file now fills with the masters that the removed
+fill had. The second gave the same lines as trial hold_eco_c: the same
+217 and 5 swaps, the same 23 cells and 193 nets, 0 violations after 7
+passes (1,199 s), hold at FF +5.5 ps and setup at SS +2.5 ps in the
+flow's timing, no further swap to SLVT; the final report took 24 min.
+A detailed routing of another build on twelve threads was held stopped
+while this routing ran, so that the two did not share the memory.
+
+``signoff run signoff/selayar_pme.toml -j 4 --record`` on its final
+database (68 min, beside that detailed routing and the ECO stage after it)
+ended:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 63 items passed
+           fail hold/shift/FF: -0.00067 ns (at least 0), rsp_in_data[360] to u_response.port_data_q[360]$_DFF_P_/D; 3 of 26890 endpoints miss, by 0.00107 ns in all
+   SIGNOFF OPEN selayar_pme (not signed off): 27 passed; open: slack
+
+Hold in func and capture came to +3.9 ps at FF, +15.2 at TT and +25.8
+at SS; in shift to +10.9 ps at TT. Setup came to +14.0 ps at SS. The
+three misses are response port registers (port_data_q[360], [347] and
+[370]) behind their input ports. The shift mode gives every clocked data
+input an input delay against clk_scan at its mean register arrival; the
+flow's constraints time those inputs against clk_core only, and read the
+three at +5.6 to +6.2 ps, so the ECO's 5 ps margin left them out. The
+file now adds the shift mode's clk_scan input delays to the clocked data
+inputs before its endpoint search (they cannot be taken off again, since
+the port already has an input delay with a reference pin, and stay for
+the rest of the final report). On eco_hold's database that puts 10
+response port registers under 5 ps, the worst at +0.04 ps.
+
+The project's scripts on eco_hold's final database: the four-state run
+passed (14 of 14); scripts/check_targets.tcl gave clk_core skew 154.0 ps
+and insertion 253.5 to 407.5 ps (fail), clk_xbar skew 36.5 ps (pass) and
+insertion 268.7 to 305.3 ps (fail), port registers worst +24.7 ps, SLVT
+share 8.7% (6,001 of 68,886 cells) and the chains (pass).

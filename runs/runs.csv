@@ -58,7 +58,7 @@ route_eco_cj,2026-12-26,74c8ab0,ECO stage with hold cells moved beside their loa
 ci_7dff4f8,2026-12-26,7dff4f8,.ci/run in a clean clone on eight threads beside a tree stage on twelve (9 of 9 passed; 900 s; function 202 s; flow through detailed placement 798 s; early 92 s),,,,,,,,
 mutants_a6da68d,2026-12-26,a6da68d,signoff run --only bench and mutants on the working tree of a6da68d on three threads (bench 16 of 16; mutants 2 of 2: 27 of 30 and 19 of 20 caught; survivors 26 27 28 105),,,,,,,,
 route_eco_ca,2026-12-26,7dff4f8,ECO stage with the extraction in a process of its own and ROUTE_ECO_REROUTE = all on this session's routed database (identical to clean_c's) on 14 threads (track assignment over all nets; 31478 then 2553 router violations; stopped at the third pass with DRT-1231 on an unchanged flop's D pin; 27 min; no database),,,,,,,,
-base_8ch_e,2026-12-26,91bb63b,synthesis to detailed routing in an empty build folder on twelve threads (identical to clean_c: 8327 hold cells at the tree; 1425 in the ECO on the global routes; 33197 then 0 router violations; place 11 min; tree 15 min; global route 9 min; detailed route 50 min 47 s),,,,0,0,,
+base_8ch_e,2026-12-26,91bb63b,synthesis to detailed routing in an empty build folder on twelve threads (identical to clean_c: 8327 hold cells at the tree; 1425 in the ECO on the global routes; 33197 then 0 router violations; place 11 min; tree 15 min; global route 9 min; detailed route 50 min 47 s),,,,,0,0,,
 eco_full,2026-12-26,790a140,ECO stage with ROUTE_ECO_REROUTE = full on this session's routed database on twelve threads then the final stages (0 router violations after 20 passes; routing 2620 s; stage 50 min 53 s; 35.5 GB),,,,,,0,,
 signoff_eco_full,2026-12-27,790a140,whole sign-off with --record of run eco_full's final database on twelve threads (SIGNOFF FAIL only on the stale pending rows of clocks electrical and record; slack open: setup -64.4 ps at SS on 32 endpoints; hold -16.0 ps at FF on 13; 28 min),-64.4,,-822,-16.0,,0,9649.6,68863
 eco_vt,2026-12-27,9bcb1d6,final stages with the threshold swaps of flow/final_eco.tcl on run eco_full's routed database (217 cells to SLVT; 5 one flavour slower; setup +2.7 ps at SS on the flow's extraction),2.7,,,-16.0,,0,,
@@ -66,3 +66,7 @@ signoff_eco_vt,2026-12-27,9bcb1d6,whole sign-off with --record of run eco_vt's f
 ci_9bcb1d6,2026-12-27,9bcb1d6,.ci/run in a clean clone on eight threads beside a whole sign-off on twelve (9 of 9 passed; 1481 s),,,,,,,,
 handoff_eco_vt,2026-12-27,b92aca3,make handoff from run eco_vt's final database on four threads (13 views and the manifest; SDC reference pins and mean clock arrivals renewed),,,,,,,,
 ci_7ccd6b9,2026-12-27,7ccd6b9,.ci/run in a clean clone on eight threads alone (9 of 9 passed; 1191 s; flow through detailed placement 1061 s),,,,,,,,
+hold_eco_a,2026-12-27,c5071a5,trial of flow/hold_eco.tcl on run eco_vt's final database (margin 10 ps; 127 delay cells; 1352 nets routed; every net kept its guides: track assignment over all nets and 5809 router violations after the first pass; stopped in the second),,,,-16.0,,5809,,
+hold_eco_b,2026-12-27,c5071a5,trial as hold_eco_a with margin 5 ps and the wired nets' guides held off (23 cells; 196 nets; 1986 then 287 and 230 violations and 179 from the fifth pass on between supply rails and clock nets with the non-default rule; stopped at the ninth pass),,,,-16.0,,179,,
+hold_eco_c,2026-12-27,c5071a5,trial as hold_eco_b with the non-default rule held off for the routing (23 cells; 193 nets; 0 violations after 7 passes in 1039 s; flow timing hold +5.5 ps at FF and setup +2.5 ps at SS on the new extraction),2.5,,,5.5,,0,,
+eco_hold,2026-12-27,4802554,final stages (make do-finish and make final) on the routed database of this build folder with the hold cells of flow/hold_eco.tcl after the threshold swaps (217 to SLVT; 5 slower; 23 delay cells and 193 nets routed in 1199 s with 0 violations; flow timing hold +5.5 ps at FF and setup +2.5 ps at SS; stage 24 min),2.5,,,5.5,,0,,

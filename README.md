@@ -29,68 +29,71 @@ one and two thirds of the width.
 ## Status
 
 The level is not signed off. The whole `signoff run` on the final
-database of run eco_vt ends SIGNOFF OPEN (runs/route_eco.rst): 27 checks
-pass, and only slack is open, on hold. Hold misses by 16.0 ps at FF on 11
-endpoints in func and capture and 17 in shift (-2.3 ps at TT on one),
-all flop-to-flop scan links and memory writes whose launch and capture
-clocks lie about 75 ps apart; the worst, `u_mirror.hold_q[157]` QN to
-`u_mirror.hold_q[213]` SI, has no cell between the two flops. Setup
-passes at every corner and mode (+13.8 ps at SS), and electrical, clocks,
-LVS, routing, DRC, equivalence, gate simulation, power, static IR drop,
-bench, coverage, mutants and the constraint checks pass. The project's
-scripts give: the scan shift passes through all 24 chains of the final
-netlist, the four-state run passes, and scripts/check_targets.tcl fails on
-the clock tree (clk_core skew 153.9 ps, insertion 253.4 to 407.3 ps,
-clk_xbar insertion from 268.7 ps) while port registers, SLVT share and
-chains pass.
+database of run eco_hold ends SIGNOFF OPEN (runs/route_eco.rst): 27 checks
+pass, and only slack is open, on hold in shift at FF, where three
+response port registers miss by at most 0.7 ps (`rsp_in_data[360]` to
+`u_response.port_data_q[360]` D, -0.67 ps; 1.07 ps over all three).
+Hold passes in func and capture at every corner (+3.9 ps at FF) and in
+shift at SS and TT; setup passes at every corner and mode (+14.0 ps at
+SS). Electrical, clocks, LVS, routing, DRC, equivalence, gate simulation,
+power, static IR drop, bench, coverage, mutants and the constraint checks
+pass. The shift mode times the data inputs against clk_scan, which the
+flow's constraints leave to the PLL clocks, so the flow read those three
+registers at +5.6 to +6.2 ps; flow/hold_eco.tcl now adds the shift mode's
+input delays for its own endpoint search, which puts them under its 5 ps
+margin (the worst at +0.04 ps). That version has not yet run through the
+final stages and a sign-off.
 
-Run eco_vt is `make` in an empty build folder on this machine followed by
-`signoff run signoff/selayar_pme.toml -j 12 --record` and the scripts of
-`make signoff`, in steps rather than as one `make signoff` in a clean
-clone: synthesis to detailed routing at commit 91bb63b (1 h 27 min on
-twelve threads, the figures of clean_c again), the ECO on the routed
-database at 790a140 (51 min), and the final stages at 9bcb1d6 (9 min); the
-flow files of those stages are the same at 9bcb1d6. The sign-off took
-32 min.
+Run eco_hold is this build folder's routed database (synthesis to the
+ECO on the routed database as in run eco_vt, the same figures) through
+the final stages again at commit 4802554 (`make do-finish`, 24 min of it
+the final report with the ECOs, then `make final` for the GDS), followed
+by `signoff run signoff/selayar_pme.toml -j 4 --record` (68 min beside a
+detailed routing on twelve threads). It is not one `make signoff` in a
+clean clone.
 
 The ECO on the detailed-routed database is a stage of `make`, ahead of
 the fill cells (flow/route_eco.tcl). It extracts the routed database in an
 openroad process of its own, since an extraction in the stage's session
 rewrote the wires, runs a clock step on the routed arrivals, repairs slew,
 setup and hold on the routed parasitics, moves new hold cells beside their
-loads, legalizes, and routes the whole block again; it fails while
-router violations remain. No mode that routes only the changed nets ended
-clean on this version of the router (runs/route_eco.rst). The final report
-then begins with threshold swaps on the routed and extracted database
-(flow/final_eco.tcl): cells on setup misses go to SLVT and cells on hold
-misses one flavour slower, which moves no pin or wire. In run eco_vt the
-whole reroute ended with 0 violations after 20 passes, left setup at SS
-at -64.4 ps on egress paths that it had given other wires, and 217 swaps
-to SLVT took that to +13.8 ps at sign-off.
+loads, legalizes, and routes the whole block again; it fails while router
+violations remain. The final report then begins with the ECOs of
+flow/final_eco.tcl on the routed, filled and extracted database: threshold
+swaps (cells on setup misses to SLVT, cells on hold misses one flavour
+slower, which moves no pin or wire), then delay cells where hold at FF is
+still under 5 ps (flow/hold_eco.tcl). Those go in at the load pins, only
+the new cells move, and only the nets that they change are routed: the
+router's first passes leave every net that keeps its wires alone, once
+the wired nets' guides and the clock tree's non-default rule are held off
+for that routing. In run eco_hold the whole reroute of the earlier stage
+left setup at -64.4 ps at SS, 217 swaps to SLVT took it to +14.0 ps at
+sign-off, and 23 delay cells with 193 nets routed in 20 minutes (0
+violations) took hold at FF from -16.0 to +3.9 ps in func and capture.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
 DR-22). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Figures are from run eco_vt unless the row says otherwise (its sign-off
-at 9bcb1d6, runs/route_eco.rst).
+Figures are from run eco_hold unless the row says otherwise (its
+sign-off of the final stages at 4802554, runs/route_eco.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 27 of 30 and 19 of 20 caught, survivors 26, 28, 105 (equivalent) and 27 (runs/mutants.rst) | signoff coverage; signoff mutants on the tree of a6da68d (run mutants_a6da68d) |
-| setup | 0 ps at SS | +13.8 ps at SS (+132.9 at TT, +189.6 at FF); -64.4 ps before the threshold swaps | signoff slack |
-| hold | 0 ps at SS and FF | -16.0 ps at FF, 11 endpoints in func and capture, 17 in shift, `u_mirror.hold_q[157]` QN to `u_mirror.hold_q[213]` SI; -2.3 ps at TT on one; +14.7 ps at SS | signoff slack |
-| global route overflow | 0 | 0 | eco_vt, global route |
-| detailed route, DRC | no violations | 0 router violations (20 passes of the ECO's whole reroute); DRC 3 of 3 items | signoff routing, drc |
+| setup | 0 ps at SS | +14.0 ps at SS (+134.3 at TT, +189.7 at FF); -64.4 ps before the threshold swaps | signoff slack |
+| hold | 0 ps at SS and FF | func and capture +3.9 ps at FF, +15.2 at TT, +25.8 at SS; shift -0.67 ps at FF on 3 response port registers (+10.9 at TT); -16.0 ps at FF before the delay cells (run eco_vt) | signoff slack |
+| global route overflow | 0 | 0 | eco_hold, global route |
+| detailed route, DRC | no violations | 0 router violations (20 passes of the ECO's whole reroute, 7 of the hold cells' routing); DRC 3 of 3 items | signoff routing, drc |
 | starting utilization | 52% | 51.9% (59.8% at the end) | floorplan check, signoff figures |
 | outline | north-south 1.25 x east-west, die at most 34,400 um2 | 165.73 x 207.17 um, 34,335 um2 | signoff figures |
 | scan chains | 24, lengths within 5%, shift through each | 24 of 524 to 525 flops, one lockup latch; all 24 shift on the final netlist | scan_shift_sim, check_targets |
-| SLVT share | at most 32% of cells | 8.7% (6,001 of 68,863 cells) | check_targets |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.4 to 407.3 ps (mean 333.0), clk_xbar 268.7 to 305.2 ps | check_targets |
-| skew | at most 80 ps a domain | clk_core 153.9 ps, clk_xbar 36.5 ps | check_targets |
+| SLVT share | at most 32% of cells | 8.7% (6,001 of 68,886 cells) | check_targets |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.5 to 407.5 ps (mean 333.1), clk_xbar 268.7 to 305.3 ps | check_targets |
+| skew | at most 80 ps a domain | clk_core 154.0 ps, clk_xbar 36.5 ps | check_targets |
 | port registers | within 30 ps of the domain mean | 2,400 registers, worst +24.7 ps; sign-off passes | check_targets, signoff clocks |
 | clock pin slew | at most 60 ps at TT (sign-off) | passes (36.9 ps) | signoff clocks |
 | slew | at most 320 ps | passes at every corner | signoff electrical |
@@ -103,18 +106,19 @@ testbench on the RTL and on the final netlist's controller cells, the
 top-level testbench with its reference model, coverage and mutants over
 their bars, the four-state run from reset, the floorplan and outline, LVS,
 routing with 0 router violations, equivalence, DRC, gate simulation of the
-final netlist, power and static IR drop, setup, slew, the sign-off's clock
+final netlist, power and static IR drop, setup, hold in func and capture
+at every corner and in shift at SS and TT, slew, the sign-off's clock
 checks, the port register window, the scan shift of every chain on the
 final netlist, the figure record, the hand-off views with `make handoff`
-(written from run eco_vt), and CI within 20 minutes.
+(written from run eco_vt, before the delay cells), and CI within 20
+minutes.
 
 Open (signoff/pending):
-- Hold at FF: -16.0 ps on 11 endpoints in func and capture and 17 in
-  shift. The ECO's hold repair left 10 ps of margin on estimates, and its
-  whole reroute gave these flop-to-flop links other wires; their launch
-  and capture clocks lie about 75 ps apart at FF. A threshold swap cannot
-  slow a link with no cell on it; a fix needs delay cells and so another
-  routing.
+- Hold in shift at FF: -0.67 ps on three response port registers
+  (run eco_hold). The flow's constraints time the data inputs against the
+  PLL clocks, the shift mode against clk_scan; flow/hold_eco.tcl now adds
+  the shift mode's input delays for its endpoint search, which has not yet
+  run through the final stages and a sign-off.
 - Clock tree (targets_final): clk_core skew 153.9 ps against 80 and
   insertion 253.4 to 407.3 ps against 270 to 350, the SRAM clock pins at
   both ends; clk_xbar's earliest register 1.3 ps before the window. Six
@@ -127,15 +131,17 @@ Open (signoff/pending):
   the routed ones with about 11 ps of deviation per register whatever
   clock wire values they use, so the tree stage cannot balance to the
   routed skew.
-- The ECO on the detailed-routed database routes the whole block again
-  (about 45 minutes), because the router routes every net that has
-  guides: with kept wires it still assigned tracks to every net and then
-  stopped on DRT-1231, and nets without guides kept violations that it
-  did not clear (runs/route_eco.rst). The whole reroute moves the timing
-  of nets that the stage did not change, which the threshold swaps
-  recover for setup but not for hold.
+- The ECO on the detailed-routed database ahead of the fill cells routes
+  the whole block again (about 45 minutes): with every net's guides and
+  wires kept, the router assigned tracks to every net and stopped on
+  DRT-1231 (run route_eco_ca). The whole reroute moves the timing of nets
+  that the stage did not change, which the final report's ECOs recover.
+  The hold ECO of the final report routes only the nets that it changes,
+  with the wired nets' guides and the non-default rule held off
+  (runs/route_eco.rst); the earlier stage has not been tried that way.
 - `make signoff` has not been run as one target in a clean clone since
-  clean_c; run eco_vt ran its steps in an empty build folder.
+  clean_c; run eco_hold ran the final stages again in the build folder of
+  run eco_vt, whose earlier stages ran in steps in an empty folder.
 - Mutant 27 survives. It holds channel 2's first-pass reads behind a
   mirror write of the same page, and the RTL already holds every channel's
   first-pass read while such a write is in S3, a rule that the
