@@ -114,10 +114,12 @@ handoff: $(if $(filter $(RESULTS_DIR),$(HANDOFF_RESULTS)),final)
 	cat $(HANDOFF_DIR)/manifest.txt
 
 # the whole sign-off on the routed level, then the project's own scripts;
-# each runs to its end and any failure fails the target
+# each runs to its end and any failure fails the target. SIGNOFF_ARGS
+# passes more options to the sign-off, e.g. --record.
+SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
-	signoff run signoff/selayar_pme.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/selayar_pme.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/scan_shift_sim.py $(RESULTS_DIR)/6_final.odb --work $(CURDIR)/build/scan_sim_final || status=1; \
 	TARGET_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	tests/run_four_state.sh || status=1; \
