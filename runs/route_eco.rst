@@ -804,8 +804,8 @@ the port already has an input delay with a reference pin, and stay for
 the rest of the final report). On eco_hold's database that puts 10
 response port registers under 5 ps, the worst at +0.04 ps.
 
-The project's scripts on eco_hold's final database: the four-state run
-passed (14 of 14); scripts/check_targets.tcl gave clk_core skew 154.0 ps
+The project's scripts on eco_hold's final database: the scan shift
+simulation passed all 24 chains, the four-state run passed (14 of 14); scripts/check_targets.tcl gave clk_core skew 154.0 ps
 and insertion 253.5 to 407.5 ps (fail), clk_xbar skew 36.5 ps (pass) and
 insertion 268.7 to 305.3 ps (fail), port registers worst +24.7 ps, SLVT
 share 8.7% (6,001 of 68,886 cells) and the chains (pass).

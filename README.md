@@ -37,7 +37,12 @@ Hold passes in func and capture at every corner (+3.9 ps at FF) and in
 shift at SS and TT; setup passes at every corner and mode (+14.0 ps at
 SS). Electrical, clocks, LVS, routing, DRC, equivalence, gate simulation,
 power, static IR drop, bench, coverage, mutants and the constraint checks
-pass. The shift mode times the data inputs against clk_scan, which the
+pass. The project's scripts on the same database: the scan shift passes
+through all 24 chains of the final netlist, the four-state run passes,
+and scripts/check_targets.tcl fails on the clock tree (clk_core skew
+154.0 ps, insertion 253.5 to 407.5 ps, clk_xbar insertion from 268.7 ps)
+while port registers, SLVT share and chains pass. The shift mode times
+the data inputs against clk_scan, which the
 flow's constraints leave to the PLL clocks, so the flow read those three
 registers at +5.6 to +6.2 ps; flow/hold_eco.tcl now adds the shift mode's
 input delays for its own endpoint search, which puts them under its 5 ps
