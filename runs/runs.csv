@@ -71,3 +71,4 @@ hold_eco_b,2026-12-27,c5071a5,trial as hold_eco_a with margin 5 ps and the wired
 hold_eco_c,2026-12-27,c5071a5,trial as hold_eco_b with the non-default rule held off for the routing (23 cells; 193 nets; 0 violations after 7 passes in 1039 s; flow timing hold +5.5 ps at FF and setup +2.5 ps at SS on the new extraction),2.5,,,5.5,,0,,
 eco_hold,2026-12-27,4802554,final stages (make do-finish and make final) on the routed database of this build folder with the hold cells of flow/hold_eco.tcl after the threshold swaps (217 to SLVT; 5 slower; 23 delay cells and 193 nets routed in 1199 s with 0 violations; flow timing hold +5.5 ps at FF and setup +2.5 ps at SS; stage 24 min),2.5,,,5.5,,0,,
 signoff_eco_hold,2026-12-27,4802554,whole sign-off with --record of run eco_hold's final database on four threads beside a detailed routing (SIGNOFF OPEN: 27 passed; open slack on hold in shift at FF only: -0.67 ps on 3 response port registers; func and capture hold +3.9 ps at FF; setup +14.0 ps at SS; 68 min); project scripts: scan shift 24 of 24; four-state 14 of 14; check_targets 4 passed 3 failed (clock tree),14.0,,0,-0.67,,0,9651.1,68886
+handoff_eco_hold,2026-12-27,57b2120,make handoff from run eco_hold's final database on two threads (13 views and the manifest; SDC reference arrivals within 0.1 ps of eco_vt's; pin positions unchanged),,,,,,,,

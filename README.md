@@ -115,8 +115,7 @@ final netlist, power and static IR drop, setup, hold in func and capture
 at every corner and in shift at SS and TT, slew, the sign-off's clock
 checks, the port register window, the scan shift of every chain on the
 final netlist, the figure record, the hand-off views with `make handoff`
-(written from run eco_vt, before the delay cells), and CI within 20
-minutes.
+(written from run eco_hold), and CI within 20 minutes.
 
 Open (signoff/pending):
 - Hold in shift at FF: -0.67 ps on three response port registers
@@ -172,7 +171,7 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run eco_vt's final database (scripts at commit b92aca3).
+run eco_hold's final database (scripts at commit 57b2120).
 
 ## Tests
 
