@@ -72,3 +72,4 @@ hold_eco_c,2026-12-27,c5071a5,trial as hold_eco_b with the non-default rule held
 eco_hold,2026-12-27,4802554,final stages (make do-finish and make final) on the routed database of this build folder with the hold cells of flow/hold_eco.tcl after the threshold swaps (217 to SLVT; 5 slower; 23 delay cells and 193 nets routed in 1199 s with 0 violations; flow timing hold +5.5 ps at FF and setup +2.5 ps at SS; stage 24 min),2.5,,,5.5,,0,,
 signoff_eco_hold,2026-12-27,4802554,whole sign-off with --record of run eco_hold's final database on four threads beside a detailed routing (SIGNOFF OPEN: 27 passed; open slack on hold in shift at FF only: -0.67 ps on 3 response port registers; func and capture hold +3.9 ps at FF; setup +14.0 ps at SS; 68 min); project scripts: scan shift 24 of 24; four-state 14 of 14; check_targets 4 passed 3 failed (clock tree),14.0,,0,-0.67,,0,9651.1,68886
 handoff_eco_hold,2026-12-27,57b2120,make handoff from run eco_hold's final database on two threads (13 views and the manifest; SDC reference arrivals within 0.1 ps of eco_vt's; pin positions unchanged),,,,,,,,
+ci_ee4e8d2,2026-12-27,ee4e8d2,.ci/run in a clean clone on three threads beside the routed-database ECO stage of another build on twelve (9 of 9 passed; 1777 s),,,,,,,,
