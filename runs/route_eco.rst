@@ -809,3 +809,67 @@ simulation passed all 24 chains, the four-state run passed (14 of 14); scripts/c
 and insertion 253.5 to 407.5 ps (fail), clk_xbar skew 36.5 ps (pass) and
 insertion 268.7 to 305.3 ps (fail), port registers worst +24.7 ps, SLVT
 share 8.7% (6,001 of 68,886 cells) and the chains (pass).
+
+Run clean_d
+~~~~~~~~~~~
+
+A build in a clean clone on twelve threads: ``make route`` at commit
+c5071a5, stopped once during the tree stage so that a trial had the
+memory, and resumed; its detailed routing was held stopped for ten
+minutes while run eco_hold's routing ran. Its routed database
+(5_route.odb, after the ECO on the routed database) is bit for bit that of
+the build folder of runs eco_vt and eco_hold (the same MD5), with the same
+router figures (33,197 then 0 violations in the first routing, 32,381 then
+0 in the ECO's whole reroute). The clone was then brought to ee4e8d2,
+whose flow files for those stages are the same, and ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record`` ran the final stages and the
+sign-off. The final report's ECOs, with the shift mode's input delays in
+the hold ECO's endpoint search:
+
+.. code-block:: text
+
+   final_eco: routed: setup -64.4 ps at SS, hold -16.0 ps at FF, 0 slew violations
+   final_eco: 217 swaps to SLVT for setup, 5 slower swaps for hold
+   hold_eco: round 1, 33 endpoints under 5.0 ps at FF
+   hold_eco: round 1, 33 cells, 317 nets to route: 66 changed, 206 beside new cells, 45 crossing them
+   hold_eco: round 1, detailed routing took 1285 s, 0 violations
+   final_eco: hold cells, round 1: setup 2.5 ps at SS, hold 5.2 ps at FF, 0 slew violations
+   hold_eco: round 2, 0 endpoints under 5.0 ps at FF
+
+The 33 cells: the 23 of run eco_hold and 10 more on response port
+registers (port_data_q[360], [347], [370] among them, at +0.1 to +0.8 ps
+in the ECO's timing before the cells, +11.9 to +12.2 ps after them). The
+router's passes left 2,432, 170, 76, 19, 17, 17 and 0 violations. The
+final report took 23 min.
+
+In that sign-off every slack item passed, and the check failed only on
+the pending row for slack, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  slack        63 of 64 items passed
+           fail pending/*: nothing fails under the pending row selayar_pme:slack: remove the row
+
+The row was removed (29f1a89), the clone brought to that commit, and
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` run again on the same
+final database; the first one was stopped after its mutants check.
+
+The second ``make signoff`` (clone at 29f1a89; the GDS merge ran again,
+the final database was up to date; sign-off 33 min on twelve threads)
+ended:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   SIGNOFF PASS selayar_pme: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup came to +14.8 ps at SS (func and capture), hold to +4.5 ps at FF
+(shift) and +5.5 ps at FF in func and capture. The lock check was N/A
+in the clone, which has no copy of the locked limits beside it; it
+passed in this checkout (run eco_hold). The figure record was written by
+this run. The project's scripts that the target runs after it: the scan
+shift passed all 24 chains, scripts/check_targets.tcl failed on clk_core
+skew (154.0 ps), clk_core insertion (253.5 to 407.4 ps) and clk_xbar
+insertion (268.7 to 305.3 ps) with port registers (worst +24.7 ps), SLVT
+share (8.7%, 6,001 of 68,896 cells) and chains passing, and the
+four-state run passed (14 of 14); so the target exited with an error.

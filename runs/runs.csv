@@ -73,3 +73,6 @@ eco_hold,2026-12-27,4802554,final stages (make do-finish and make final) on the 
 signoff_eco_hold,2026-12-27,4802554,whole sign-off with --record of run eco_hold's final database on four threads beside a detailed routing (SIGNOFF OPEN: 27 passed; open slack on hold in shift at FF only: -0.67 ps on 3 response port registers; func and capture hold +3.9 ps at FF; setup +14.0 ps at SS; 68 min); project scripts: scan shift 24 of 24; four-state 14 of 14; check_targets 4 passed 3 failed (clock tree),14.0,,0,-0.67,,0,9651.1,68886
 handoff_eco_hold,2026-12-27,57b2120,make handoff from run eco_hold's final database on two threads (13 views and the manifest; SDC reference arrivals within 0.1 ps of eco_vt's; pin positions unchanged),,,,,,,,
 ci_ee4e8d2,2026-12-27,ee4e8d2,.ci/run in a clean clone on three threads beside the routed-database ECO stage of another build on twelve (9 of 9 passed; 1777 s),,,,,,,,
+clean_d,2026-12-27,29f1a89,make route in a clean clone of c5071a5 on twelve threads (stopped once in the tree stage and resumed; routed database bit for bit that of eco_vt and eco_hold) then make signoff NUM_CORES=12 SIGNOFF_ARGS=--record at ee4e8d2 and again at 29f1a89 (final report 23 min with 217 swaps and 33 delay cells; 317 nets routed in 1285 s to 0 violations),2.5,,,5.2,0,0,,
+signoff_clean_d,2026-12-27,29f1a89,whole sign-off with --record of run clean_d's final database from make signoff on twelve threads (SIGNOFF PASS: 27 passed; lock N/A in the clone; setup +14.8 ps at SS; hold +4.5 ps at FF; 33 min); scan shift 24 of 24; four-state 14 of 14; check_targets 4 passed 3 failed (clock tree),14.8,,0,4.5,0,0,9651.6,68896
+handoff_clean_d,2026-12-27,29f1a89,make handoff from run clean_d's final database in the clone on four threads (13 views and the manifest),,,,,,,,

@@ -14,11 +14,11 @@ eight SRAM macros, built with OpenROAD-flow-scripts and the project's own
 Tcl hooks. The specification is in doc/ (specification, interface,
 integration notes, design review).
 
-This is release 1.0 (doc/release_notes.rst). The level is not signed off.
+This is release 1.0 (doc/release_notes.rst). The level's sign-off passes (run clean_d); the clock tree targets that the project's own script checks are open.
 
 ![Routed layout](runs/selayar_pme_layout.png)
 
-The picture is the final database of run eco_vt, drawn by flow/images.tcl
+The picture is the final database of run clean_d, drawn by flow/images.tcl
 and scaled to 652 pixels with ImageMagick: the macro field in the south,
 the tag and descriptor SRAMs with the two bitmap register files in the
 south-west, the line buffer pair and, 4.27 um above it, the mirror pair
@@ -28,34 +28,33 @@ one and two thirds of the width.
 
 ## Status
 
-The level is not signed off. The whole `signoff run` on the final
-database of run eco_hold ends SIGNOFF OPEN (runs/route_eco.rst): 27 checks
-pass, and only slack is open, on hold in shift at FF, where three
-response port registers miss by at most 0.7 ps (`rsp_in_data[360]` to
-`u_response.port_data_q[360]` D, -0.67 ps; 1.07 ps over all three).
-Hold passes in func and capture at every corner (+3.9 ps at FF) and in
-shift at SS and TT; setup passes at every corner and mode (+14.0 ps at
-SS). Electrical, clocks, LVS, routing, DRC, equivalence, gate simulation,
-power, static IR drop, bench, coverage, mutants and the constraint checks
-pass. The project's scripts on the same database: the scan shift passes
-through all 24 chains of the final netlist, the four-state run passes,
-and scripts/check_targets.tcl fails on the clock tree (clk_core skew
-154.0 ps, insertion 253.5 to 407.5 ps, clk_xbar insertion from 268.7 ps)
-while port registers, SLVT share and chains pass. The shift mode times
-the data inputs against clk_scan, which the
-flow's constraints leave to the PLL clocks, so the flow read those three
-registers at +5.6 to +6.2 ps; flow/hold_eco.tcl now adds the shift mode's
-input delays for its own endpoint search, which puts them under its 5 ps
-margin (the worst at +0.04 ps). That version has not yet run through the
-final stages and a sign-off.
+The whole `signoff run` on the final database of run clean_d ends
+SIGNOFF PASS (runs/route_eco.rst): 27 checks pass, slack among them,
+with setup at +14.8 ps at SS and hold at +4.5 ps at FF, the worst over
+func, shift and capture; lock, frozen, antenna, rebuilt, levels, faults
+and record are not applicable. Run clean_d is `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of commit 29f1a89,
+whose stages up to the ECO on the routed database had run as `make
+route` in that clone at c5071a5 (the flow files of those stages are the
+same at both commits; twelve threads; the routed database is bit for bit
+that of this build folder's runs eco_vt and eco_hold). A first `make
+signoff` there, at ee4e8d2, passed every slack item but failed the
+pending row for slack, under which nothing failed any more; the row was
+removed (29f1a89) and the target run again. The project's
+scripts that `make signoff` runs after the sign-off: the scan shift
+passes through all 24 chains of the final netlist, the four-state run
+passes (14 of 14), and scripts/check_targets.tcl fails on the clock tree
+(clk_core skew 154.0 ps, insertion 253.5 to 407.4 ps, clk_xbar insertion
+from 268.7 ps) while port registers, SLVT share and chains pass. The
+target therefore fails, on the clock tree targets that signoff/pending
+lists (targets_final). In the clone, which has no copy of the locked
+limits beside it, the lock check had nothing to compare (N/A); in this
+checkout it passes (run eco_hold).
 
-Run eco_hold is this build folder's routed database (synthesis to the
-ECO on the routed database as in run eco_vt, the same figures) through
-the final stages again at commit 4802554 (`make do-finish`, 24 min of it
-the final report with the ECOs, then `make final` for the GDS), followed
-by `signoff run signoff/selayar_pme.toml -j 4 --record` (68 min beside a
-detailed routing on twelve threads). It is not one `make signoff` in a
-clean clone.
+The run before it on the same routed database, eco_hold (commit 4802554,
+before the hold ECO timed the data inputs against clk_scan), ended
+SIGNOFF OPEN on three response port registers that missed hold in shift
+at FF by up to 0.67 ps.
 
 The ECO on the detailed-routed database is a stage of `make`, ahead of
 the fill cells (flow/route_eco.tcl). It extracts the routed database in an
@@ -71,33 +70,35 @@ still under 5 ps (flow/hold_eco.tcl). Those go in at the load pins, only
 the new cells move, and only the nets that they change are routed: the
 router's first passes leave every net that keeps its wires alone, once
 the wired nets' guides and the clock tree's non-default rule are held off
-for that routing. In run eco_hold the whole reroute of the earlier stage
-left setup at -64.4 ps at SS, 217 swaps to SLVT took it to +14.0 ps at
-sign-off, and 23 delay cells with 193 nets routed in 20 minutes (0
-violations) took hold at FF from -16.0 to +3.9 ps in func and capture.
+for that routing. The endpoint search adds the shift mode's input
+delays against clk_scan to the flow's constraints. In run clean_d the
+whole reroute of the earlier stage left setup at -64.4 ps at SS and hold
+at -16.0 ps at FF; 217 swaps to SLVT took setup to +14.8 ps at
+sign-off, and 33 delay cells with 317 nets routed in 21 minutes (0
+violations) took hold at FF to +4.5 ps.
 
 RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
 commit 6c71199, for the timing of the egress data select (design review,
 DR-22). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Figures are from run eco_hold unless the row says otherwise (its
-sign-off of the final stages at 4802554, runs/route_eco.rst).
+Figures are from run clean_d unless the row says otherwise (its
+sign-off at 29f1a89, runs/route_eco.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 27 of 30 and 19 of 20 caught, survivors 26, 28, 105 (equivalent) and 27 (runs/mutants.rst) | signoff coverage; signoff mutants on the tree of a6da68d (run mutants_a6da68d) |
-| setup | 0 ps at SS | +14.0 ps at SS (+134.3 at TT, +189.7 at FF); -64.4 ps before the threshold swaps | signoff slack |
-| hold | 0 ps at SS and FF | func and capture +3.9 ps at FF, +15.2 at TT, +25.8 at SS; shift -0.67 ps at FF on 3 response port registers (+10.9 at TT); -16.0 ps at FF before the delay cells (run eco_vt) | signoff slack |
-| global route overflow | 0 | 0 | eco_hold, global route |
+| setup | 0 ps at SS | +14.8 ps at SS (+134.4 at TT, +188.7 at FF; shift +315.3 at SS); -64.4 ps before the threshold swaps | signoff slack |
+| hold | 0 ps at SS and FF | +4.5 ps at FF (shift), +5.5 ps at FF in func and capture, +10.9 at TT, +14.3 at SS; -16.0 ps at FF before the delay cells | signoff slack |
+| global route overflow | 0 | 0 | clean_d, global route |
 | detailed route, DRC | no violations | 0 router violations (20 passes of the ECO's whole reroute, 7 of the hold cells' routing); DRC 3 of 3 items | signoff routing, drc |
 | starting utilization | 52% | 51.9% (59.8% at the end) | floorplan check, signoff figures |
 | outline | north-south 1.25 x east-west, die at most 34,400 um2 | 165.73 x 207.17 um, 34,335 um2 | signoff figures |
 | scan chains | 24, lengths within 5%, shift through each | 24 of 524 to 525 flops, one lockup latch; all 24 shift on the final netlist | scan_shift_sim, check_targets |
-| SLVT share | at most 32% of cells | 8.7% (6,001 of 68,886 cells) | check_targets |
-| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.5 to 407.5 ps (mean 333.1), clk_xbar 268.7 to 305.3 ps | check_targets |
+| SLVT share | at most 32% of cells | 8.7% (6,001 of 68,896 cells) | check_targets |
+| insertion delay | 270 to 350 ps from the clock pin | clk_core 253.5 to 407.4 ps (mean 333.1), clk_xbar 268.7 to 305.3 ps | check_targets |
 | skew | at most 80 ps a domain | clk_core 154.0 ps, clk_xbar 36.5 ps | check_targets |
 | port registers | within 30 ps of the domain mean | 2,400 registers, worst +24.7 ps; sign-off passes | check_targets, signoff clocks |
 | clock pin slew | at most 60 ps at TT (sign-off) | passes (36.9 ps) | signoff clocks |
@@ -111,21 +112,18 @@ testbench on the RTL and on the final netlist's controller cells, the
 top-level testbench with its reference model, coverage and mutants over
 their bars, the four-state run from reset, the floorplan and outline, LVS,
 routing with 0 router violations, equivalence, DRC, gate simulation of the
-final netlist, power and static IR drop, setup, hold in func and capture
-at every corner and in shift at SS and TT, slew, the sign-off's clock
-checks, the port register window, the scan shift of every chain on the
-final netlist, the figure record, the hand-off views with `make handoff`
-(written from run eco_hold), and CI within 20 minutes.
+final netlist, power and static IR drop, setup and hold at every corner
+and mode (SIGNOFF PASS, run clean_d), slew, the sign-off's clock checks,
+the port register window, the scan shift of every chain on the final
+netlist, the figure record (written by run clean_d's sign-off), the
+hand-off views with `make handoff` (written from run clean_d), and CI
+(9 of 9 on ee4e8d2).
 
 Open (signoff/pending):
-- Hold in shift at FF: -0.67 ps on three response port registers
-  (run eco_hold). The flow's constraints time the data inputs against the
-  PLL clocks, the shift mode against clk_scan; flow/hold_eco.tcl now adds
-  the shift mode's input delays for its endpoint search, which has not yet
-  run through the final stages and a sign-off.
-- Clock tree (targets_final): clk_core skew 153.9 ps against 80 and
-  insertion 253.4 to 407.3 ps against 270 to 350, the SRAM clock pins at
-  both ends; clk_xbar's earliest register 1.3 ps before the window. Six
+- Clock tree (targets_final): clk_core skew 154.0 ps against 80 and
+  insertion 253.5 to 407.4 ps against 270 to 350, the SRAM clock pins at
+  both ends; clk_xbar's earliest register 1.3 ps before the window (run
+  clean_d). Six
   attempts have missed: SLVT gates and multiplexer with root padding, gate
   cloning, clock wires estimated at the platform's values (route_e,
   clean_a), the tree balance after the tree (clean_b), the leaf
@@ -143,9 +141,11 @@ Open (signoff/pending):
   The hold ECO of the final report routes only the nets that it changes,
   with the wired nets' guides and the non-default rule held off
   (runs/route_eco.rst); the earlier stage has not been tried that way.
-- `make signoff` has not been run as one target in a clean clone since
-  clean_c; run eco_hold ran the final stages again in the build folder of
-  run eco_vt, whose earlier stages ran in steps in an empty folder.
+- `make signoff` in run clean_d ran in a clean clone, but in two steps
+  and at two commits: `make route` at c5071a5 (stopped once and resumed),
+  then `make signoff` at 29f1a89 after the clone was brought there (the
+  flow files up to the routed-database ECO are the same at both). The
+  target itself fails, on scripts/check_targets.tcl (clock tree, above).
 - Mutant 27 survives. It holds channel 2's first-pass reads behind a
   mirror write of the same page, and the RTL already holds every channel's
   first-pass read while such a write is in S3, a rule that the
@@ -171,7 +171,7 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run eco_hold's final database (scripts at commit 57b2120).
+run clean_d's final database (scripts at commit 29f1a89).
 
 ## Tests
 
@@ -187,7 +187,9 @@ matches nothing, an illegal macro or an unconnected supply). Then come the
 floorplan check on the placed database and once on a damaged copy, the pin
 order check on the placed database and once with two bus pins exchanged,
 and `signoff run --early` on the placed database. Its last line counts the
-steps passed and failed. On commit 7dff4f8 it passed 9 of 9 in 15 minutes
+steps passed and failed. On ee4e8d2 it passed 9 of 9 in 30 minutes on
+three threads beside a routing on twelve (1,777 s, run ci_ee4e8d2). On
+commit 7dff4f8 it passed 9 of 9 in 15 minutes
 (900 s) in a clean clone on eight threads, beside a tree stage on twelve
 (run ci_7dff4f8): the function checks took 202 s and the flow through
 detailed placement 798 s, beside them, then the early sign-off 92 s; on
