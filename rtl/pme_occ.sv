@@ -20,10 +20,17 @@ module pme_occ (
   logic [2:0] settle_count_q;
   logic [1:0] pulse_count_q;
   logic       burst_active_q;
+  logic       test_mode_sync;
   logic       scan_enable_sync;
   logic       burst_enable;
   logic       gated_clk;
   logic       scan_select;
+
+  pme_sync u_test_mode_sync (
+    .clk (pll_clk),
+    .d   (test_mode),
+    .q   (test_mode_sync)
+  );
 
   pme_sync u_scan_enable_sync (
     .clk (pll_clk),
@@ -32,10 +39,16 @@ module pme_occ (
   );
 
   // capture sequencer
-  // no reset is needed because scan enable high returns it to ARMED. In func
-  // mode the burst gate is open, so the state is ignored.
+  // test_mode low holds the sequencer in DONE, so it is known before test mode
+  // starts without a reset that the tester could pulse during a burst. DONE
+  // keeps the gate shut until scan enable rises and falls again.
   always_ff @(posedge pll_clk) begin
-    if (scan_enable_sync) begin
+    if (!test_mode_sync) begin
+      state_q <= DONE;
+      settle_count_q <= '0;
+      pulse_count_q <= '0;
+      burst_active_q <= 1'b0;
+    end else if (scan_enable_sync) begin
       state_q <= ARMED;
       burst_active_q <= 1'b0;
     end else begin

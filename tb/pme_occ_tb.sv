@@ -385,6 +385,73 @@ module pme_occ_tb;
     leave_func(0.3);
   endtask
 
+  // test mode left in capture
+  // test_mode low holds each sequencer in DONE, so once it rises again no
+  // pulse may come until scan enable has risen and fallen
+
+  task automatic capture_cut(input int pulses, input bit on_xbar, input real delay,
+                             input real low_time);
+    int selected;
+    int other;
+    int rises_before [0:1];
+    int pll_before [0:1];
+    int glitch_before;
+    int unknown_before;
+    string name;
+    selected = on_xbar ? XBAR : CORE;
+    other = on_xbar ? CORE : XBAR;
+    name = $sformatf("capture %s burst %0d cut %0.3f ns after scan enable falls, test_mode low %0.3f ns",
+                     on_xbar ? "xbar" : "core", pulses, delay, low_time);
+
+    test_capture_pulses = 2'(pulses - 1);
+    test_capture_xbar = on_xbar;
+    shift(2, name);
+    glitch_before = glitches[CORE] + glitches[XBAR];
+    unknown_before = unknowns[CORE] + unknowns[XBAR];
+
+    // burst up to the cut
+    for (int d = 0; d < 2; d++) begin
+      rises_before[d] = rises[d];
+    end
+    wait_aligned(0.1);
+    test_scan_enable = 1'b0;
+    #(delay);
+    test_mode = 1'b0;
+    check(rises[selected] - rises_before[selected] <= pulses,
+          $sformatf("%s: at most %0d pulses before the cut (got %0d)", name, pulses,
+                    rises[selected] - rises_before[selected]));
+    check(rises[other] == rises_before[other],
+          $sformatf("%s: no pulse on the other domain before the cut", name));
+
+    // functional clocks while test_mode is low
+    for (int d = 0; d < 2; d++) begin
+      rises_before[d] = rises[d];
+      pll_before[d] = pll_rises[d];
+    end
+    #(low_time);
+    test_mode = 1'b1;
+    check(rises[CORE] - rises_before[CORE] <= pll_rises[CORE] - pll_before[CORE]
+          && rises[XBAR] - rises_before[XBAR] <= pll_rises[XBAR] - pll_before[XBAR],
+          $sformatf("%s: no pulse beyond the PLL clocks while test_mode is low", name));
+
+    // quiet until scan enable rises
+    for (int d = 0; d < 2; d++) begin
+      rises_before[d] = rises[d];
+    end
+    #(CAPTURE_WAIT);
+    check(rises[CORE] == rises_before[CORE] && rises[XBAR] == rises_before[XBAR],
+          $sformatf("%s: no pulse after test_mode rises (got %0d core, %0d xbar)", name,
+                    rises[CORE] - rises_before[CORE], rises[XBAR] - rises_before[XBAR]));
+    check(glitches[CORE] + glitches[XBAR] == glitch_before, $sformatf("%s: no glitch", name));
+    check(unknowns[CORE] + unknowns[XBAR] == unknown_before, $sformatf("%s: clk_out known", name));
+
+    // next burst
+    wait_aligned(0.0);
+    test_scan_enable = 1'b1;
+    #(3.0);
+    capture(pulses, on_xbar, 0.2, ALIGN - 0.3);
+  endtask
+
   // sequence
 
   initial begin
@@ -394,6 +461,7 @@ module pme_occ_tb;
     check_func("func from power-up", 0);
     check(unknowns[CORE] == 0 && unknowns[XBAR] == 0, "func from power-up: clk_out known");
     leave_func(0.0);
+    check(unknowns[CORE] == 0 && unknowns[XBAR] == 0, "test mode from func: clk_out known");
 
     for (int pulses = 1; pulses <= 4; pulses++) begin
       for (int xbar = 0; xbar < 2; xbar++) begin
@@ -411,6 +479,12 @@ module pme_occ_tb;
 
     for (int k = 0; k < 60; k++) begin
       func_from_capture(k * 0.37, k[0], 4 - k % 4);
+    end
+
+    // test_mode low for three clk_core cycles, the sequencer's latency, and for
+    // four, the stated minimum
+    for (int k = 0; k < 32; k++) begin
+      capture_cut(4 - k % 4, k[2], 1.03 + k * 0.45, k[3] ? 4.0 : 3.0);
     end
 
     shift(2, "final shift");
