@@ -63,8 +63,11 @@ report-%:
 # HANDOFF_RESULTS may name another results folder, which is then used as it
 # is. The kit has one set of extraction rules, so SS and FF share one SPEF.
 HANDOFF_RESULTS ?= $(RESULTS_DIR)
+# the generated views' headers name the run and the commit of the scripts
+RUN_NAME ?= build
+HANDOFF_SOURCE = run $(RUN_NAME) at commit $(shell git -C $(CURDIR) describe --always --dirty)
 HANDOFF_RUN = $(ORFS) run LOG_DIR=$(HANDOFF_DIR)/logs HANDOFF_DIR=$(HANDOFF_DIR) \
-	HANDOFF_RESULTS=$(HANDOFF_RESULTS)
+	HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_SOURCE="$(HANDOFF_SOURCE)"
 
 handoff: $(if $(filter $(RESULTS_DIR),$(HANDOFF_RESULTS)),final)
 	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs handoff
@@ -85,6 +88,7 @@ handoff: $(if $(filter $(RESULTS_DIR),$(HANDOFF_RESULTS)),final)
 		cp handoff/selayar_pme_$$mode.sdc $(HANDOFF_DIR)/; \
 	done
 	PROJECT_DIR=$(CURDIR) PIN_ORDER_ODB=$(HANDOFF_RESULTS)/6_final.odb PIN_ORDER_TABLE=handoff/selayar_pme_pins.csv \
+		HANDOFF_SOURCE="$(HANDOFF_SOURCE)" \
 		openroad -no_splash -exit -no_init scripts/pin_order.tcl
 	cp handoff/selayar_pme_pins.csv $(HANDOFF_DIR)/
 	@cd $(HANDOFF_DIR) && { \

@@ -133,19 +133,20 @@ grt::set_allow_congestion 1
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# clock leaves on the routed parasitics
-# The tree stage sets each leaf's delay cells (clkleaf_pad_*) from placement
-# parasitics. On run clean_c's routed database 708 of clk_core's 10,945
-# registers were clocked more than 30 ps after the domain's mean of 333.9 ps
-# at SS, among them 217 port registers up to +54.7 ps, and 55 leaves behind
-# delay cells were among the latest. Here, from the routed arrivals:
-# - a leaf delay cell comes out when the latest register below it, less half
-#   the cell's delay, is still after the mean, so the cell's loads move to
-#   its input net and its leaf comes nearer the mean;
+# clock balance on the routed parasitics
+# The tree stage equalizes the leaves on placement parasitics. On run
+# clean_d's routes clk_core's registers then spread from 273.6 to 392.5 ps
+# at SS and its macros from 253.5 to 407.4 ps, mostly behind trunk nets
+# that the router had led around the macros. flow/clock_balance.tcl reads
+# this database and its extraction in a process of its own and times them
+# as scripts/check_targets.tcl does, without the derating and the ports'
+# driving cells of this session's constraints. Its edits (late branches
+# moved to earlier taps, pads taken out of late leaves and added to early
+# ones, macro buffers moved or padded) are applied here, and every net
+# whose pins change is rerouted below. Then:
 # - a port register still more than 30 ps from the mean moves to the
 #   nearest leaf net of the same tree, within 25 um, whose registers are all
 #   within 20 ps of the mean and which drives fewer than 20 pins.
-# Every net whose pins change this way is rerouted below.
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts port_registers.tcl]
 
 source /opt/signoff/sdc.tcl
@@ -295,62 +296,16 @@ puts [format "route_eco: routed clock trunks, %.0f um: %.4f kohm and %.4f fF a m
   [expr { [est::wire_clk_capacitance [sta::cmd_scene]] * 1e9 }]]
 set_wire_rc -clock -resistance $clock_r -capacitance $clock_c
 
-set pad_pins {}
-foreach inst [$block getInsts] {
-  if { [regexp {^clkleaf_pad_} [$inst getName]] } {
-    lappend pad_pins [$inst getName]/A [$inst getName]/Y
-  }
-}
-set arrivals [clock_domain_arrivals $pad_pins]
-set means [clock_means $arrivals]
-set pads {}
-foreach inst [$block getInsts] {
-  if { [regexp {^clkleaf_pad_} [$inst getName]] } {
-    set out [$inst getFirstOutput]
-    set in [$inst findITerm A]
-    if { $out == "NULL" || $in == "NULL" || [$out getNet] == "NULL" || [$in getNet] == "NULL" } {
-      continue
-    }
-    set pins {}
-    foreach pin [clock_pins_below [$out getNet]] {
-      if { [dict exists $arrivals $pin] } {
-        lappend pins $pin
-      }
-    }
-    if { [llength $pins] > 0 } {
-      lappend pads [list [llength $pins] $inst $pins]
-    }
-  }
-}
-# nearest the leaves first, so that a cell higher up sees the shifts below it
-set shift [dict create]
-set removed 0
-foreach entry [lsort -integer -index 0 $pads] {
-  lassign $entry - inst pins
-  set delay [expr { [lindex [dict get $arrivals [$inst getName]/Y] 1] - [lindex [dict get $arrivals [$inst getName]/A] 1] }]
-  set latest ""
-  foreach pin $pins {
-    lassign [dict get $arrivals $pin] clock time
-    set time [expr { $time - ([dict exists $shift $pin] ? [dict get $shift $pin] : 0.0) }]
-    if { $latest == "" || $time > $latest } {
-      set latest $time
-    }
-  }
-  if { $latest - 0.5 * $delay <= [dict get $means $clock] } {
-    continue
-  }
-  foreach pin $pins {
-    dict set shift $pin [expr { ([dict exists $shift $pin] ? [dict get $shift $pin] : 0.0) + $delay }]
-  }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst getFirstOutput] getNet]
-  [$inst findITerm A] disconnect
-  move_loads $output_net $input_net
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  incr removed
-}
-puts "route_eco: $removed of [llength $pads] leaf delay cells taken out"
+source [file join [file dirname [file normalize [info script]]] clock_cells.tcl]
+set start [clock seconds]
+set ::env(CLOCK_BALANCE_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(CLOCK_BALANCE_SPEF) $spef
+set ::env(CLOCK_BALANCE_PLAN) $::env(RESULTS_DIR)/5_3_clock_balance.tcl
+exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [file normalize [info script]]] clock_balance.tcl] >@ stdout 2>@ stderr
+source $::env(CLOCK_BALANCE_PLAN)
+puts "route_eco: clock balance took [expr { [clock seconds] - $start }] s"
+
 
 set arrivals [clock_domain_arrivals]
 set means [clock_means $arrivals]
