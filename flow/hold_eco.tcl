@@ -21,6 +21,7 @@ set ::hold_eco_cells {
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 set ::hold_eco_dir [file dirname [file normalize [info script]]]
+source [file join $::hold_eco_dir eco_routes.tcl]
 
 proc hold_eco_slack { pin min_max corner } {
   set worst 1e9
@@ -56,86 +57,6 @@ proc hold_eco_net_pins { net } {
   return [lsort $pins]
 }
 
-proc hold_eco_guides { net } {
-  set entries {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    lappend entries [list [[$guide getLayer] getName] \
-      [expr { $via_layer == "NULL" ? "" : [$via_layer getName] }] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm]]
-  }
-  return [lsort $entries]
-}
-
-proc hold_eco_restore_guides { net entries } {
-  set tech [[ord::get_db] getTech]
-  $net clearGuides
-  foreach entry $entries {
-    lassign $entry layer via_layer x_min y_min x_max y_max congested to_term
-    set via [expr { $via_layer == "" ? "NULL" : [$tech findLayer $via_layer] }]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via \
-      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-    $guide setIsConnectedToTerm $to_term
-  }
-}
-
-proc hold_eco_add_cell_nets { reroute_name inst } {
-  upvar $reroute_name reroute
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-
-# nets whose M1 or M2 wires overlap one of the boxes
-proc hold_eco_crossing_nets { block boxes skip } {
-  set found {}
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { $wire == "NULL" || [dict exists $skip [$net getName]] } {
-      continue
-    }
-    set crossing 0
-    $path_itr begin $wire
-    while { !$crossing && [$path_itr getNextPath $path] } {
-      while { !$crossing && [$path_itr getNextShape $path_shape] } {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via == "NULL" } {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if { $layer ni {M1 M2} } {
-          continue
-        }
-        set box [$shape getBox]
-        foreach cell $boxes {
-          lassign $cell cx_min cy_min cx_max cy_max
-          if { [$box xMin] < $cx_max && [$box xMax] > $cx_min && [$box yMin] < $cy_max && [$box yMax] > $cy_min } {
-            set crossing 1
-            break
-          }
-        }
-      }
-    }
-    if { $crossing } {
-      lappend found [$net getName]
-    }
-  }
-  return $found
-}
-
 # one round; returns the number of cells added
 proc hold_eco_round { round } {
   global hold_eco_margin hold_eco_setup_keep hold_eco_cells hold_eco_dir
@@ -156,7 +77,7 @@ proc hold_eco_round { round } {
   set guides_before [dict create]
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
-      dict set guides_before [$net getName] [hold_eco_guides $net]
+      dict set guides_before [$net getName] [net_guides $net]
     }
   }
 
@@ -261,11 +182,9 @@ proc hold_eco_round { round } {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
   set reach [ord::microns_to_dbu 1.0]
-  set boxes {}
   # clock nets keep their wires unless they cross a new cell
   foreach inst $added {
     set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach neighbour [dict get $rows [$box yMin]] {
       lassign $neighbour x_min x_max other
       if { $x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach } {
@@ -280,7 +199,7 @@ proc hold_eco_round { round } {
     }
   }
   set neighbour_nets [expr { [dict size $reroute] - $changed_nets }]
-  foreach name [hold_eco_crossing_nets $block $boxes $reroute] {
+  foreach name [crossing_nets $block $added $reroute] {
     dict set reroute $name 1
   }
   set crossing_nets [expr { [dict size $reroute] - $changed_nets - $neighbour_nets }]
@@ -306,8 +225,8 @@ proc hold_eco_round { round } {
       lappend unwired $name
       continue
     }
-    if { [dict exists $guides_before $name] && [dict get $guides_before $name] != [hold_eco_guides $net] } {
-      hold_eco_restore_guides $net [dict get $guides_before $name]
+    if { [dict exists $guides_before $name] && [dict get $guides_before $name] != [net_guides $net] } {
+      restore_guides $net [dict get $guides_before $name]
       incr restored
     }
   }
@@ -325,7 +244,7 @@ proc hold_eco_round { round } {
     if { [$net isSpecial] || [$net getWire] == "NULL" } {
       continue
     }
-    dict set kept_guides $name [hold_eco_guides $net]
+    dict set kept_guides $name [net_guides $net]
     $net clearGuides
   }
   puts "hold_eco: [dict size $kept_guides] wired nets without guides for the routing"
@@ -355,7 +274,7 @@ proc hold_eco_round { round } {
     error "hold_eco: detailed routing left $violations violations"
   }
   dict for {name entries} $kept_guides {
-    hold_eco_restore_guides [$block findNet $name] $entries
+    restore_guides [$block findNet $name] $entries
   }
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule

@@ -1,6 +1,7 @@
 # the ECO on the detailed-routed database; flow/config.mk sources it as
 # PRE_FILLCELL_TCL, ahead of the fill cells
 
+source [file join [file dirname [file normalize [info script]]] eco_routes.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
@@ -57,44 +58,11 @@ proc layout_state { block } {
 proc guide_state { block } {
   set guides [dict create]
   foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
+    if { ![$net isSpecial] } {
+      dict set guides [$net getName] [net_guides $net]
     }
-    set entries {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via_layer [$guide getViaLayer]
-      lappend entries [list [[$guide getLayer] getName] \
-        [expr { $via_layer == "NULL" ? "" : [$via_layer getName] }] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] [lsort $entries]
   }
   return $guides
-}
-
-# gives a net back the guides that guide_state recorded
-proc restore_guides { net entries } {
-  set tech [[ord::get_db] getTech]
-  $net clearGuides
-  foreach entry $entries {
-    lassign $entry layer via_layer x_min y_min x_max y_max congested to_term
-    set via [expr { $via_layer == "" ? "NULL" : [$tech findLayer $via_layer] }]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via \
-      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-    $guide setIsConnectedToTerm $to_term
-  }
-}
-
-proc add_cell_nets { reroute_name inst } {
-  upvar $reroute_name reroute
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set reroute [$net getName] 1
-    }
-  }
 }
 
 # routed parasitics
@@ -558,66 +526,8 @@ set neighbour_nets [expr { [dict size $reroute] - $changed_nets }]
 # Wires of other nets that cross a changed cell on M1 or M2 would short its
 # pins, and the router may not move a kept wire in its first three passes,
 # which each cover the whole block. Those nets are rerouted too.
-set bin [ord::microns_to_dbu 5.0]
-set cell_bins [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  for { set i [expr { [$box xMin] / $bin }] } { $i <= [$box xMax] / $bin } { incr i } {
-    for { set j [expr { [$box yMin] / $bin }] } { $j <= [$box yMax] / $bin } { incr j } {
-      dict lappend cell_bins $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-set lower_layers {M1 M2}
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire == "NULL" || [dict exists $reroute [$net getName]] } {
-    continue
-  }
-  set crossing 0
-  $path_itr begin $wire
-  while { !$crossing && [$path_itr getNextPath $path] } {
-    while { !$crossing && [$path_itr getNextShape $path_shape] } {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if { $layer ni $lower_layers } {
-        continue
-      }
-      set box [$shape getBox]
-      set x_min [$box xMin]
-      set y_min [$box yMin]
-      set x_max [$box xMax]
-      set y_max [$box yMax]
-      for { set i [expr { $x_min / $bin }] } { !$crossing && $i <= $x_max / $bin } { incr i } {
-        for { set j [expr { $y_min / $bin }] } { !$crossing && $j <= $y_max / $bin } { incr j } {
-          if { ![dict exists $cell_bins $i,$j] } {
-            continue
-          }
-          foreach cell [dict get $cell_bins $i,$j] {
-            lassign $cell cx_min cy_min cx_max cy_max
-            if { $x_min < $cx_max && $x_max > $cx_min && $y_min < $cy_max && $y_max > $cy_min } {
-              set crossing 1
-              break
-            }
-          }
-        }
-      }
-    }
-  }
-  if { $crossing } {
-    dict set reroute [$net getName] 1
-  }
+foreach name [crossing_nets $block $changed $reroute] {
+  dict set reroute $name 1
 }
 set crossing_nets [expr { [dict size $reroute] - $changed_nets - $neighbour_nets }]
 

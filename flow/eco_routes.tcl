@@ -1,0 +1,106 @@
+# route bookkeeping shared by the routed-database ECOs
+
+# a net's route guides: layer, via layer, box, congestion and terminal flags
+proc net_guides { net } {
+  set entries {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend entries [list [[$guide getLayer] getName] \
+      [expr { $via_layer == "NULL" ? "" : [$via_layer getName] }] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  return [lsort $entries]
+}
+
+# gives a net back the guides that net_guides recorded
+proc restore_guides { net entries } {
+  set tech [[ord::get_db] getTech]
+  $net clearGuides
+  foreach entry $entries {
+    lassign $entry layer via_layer x_min y_min x_max y_max congested to_term
+    set via [expr { $via_layer == "" ? "NULL" : [$tech findLayer $via_layer] }]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via \
+      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+proc add_cell_nets { reroute_name inst } {
+  upvar $reroute_name reroute
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+
+# nets, other than those in skip, whose M1 or M2 wires or vias overlap one
+# of the cells; the cells are binned at 5 um so that each shape meets only
+# the cells near it
+proc crossing_nets { block cells skip } {
+  set bin [ord::microns_to_dbu 5.0]
+  set cell_bins [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for { set i [expr { [$box xMin] / $bin }] } { $i <= [$box xMax] / $bin } { incr i } {
+      for { set j [expr { [$box yMin] / $bin }] } { $j <= [$box yMax] / $bin } { incr j } {
+        dict lappend cell_bins $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set found {}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    set crossing 0
+    $path_itr begin $wire
+    while { !$crossing && [$path_itr getNextPath $path] } {
+      while { !$crossing && [$path_itr getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        set box [$shape getBox]
+        set x_min [$box xMin]
+        set y_min [$box yMin]
+        set x_max [$box xMax]
+        set y_max [$box yMax]
+        for { set i [expr { $x_min / $bin }] } { !$crossing && $i <= $x_max / $bin } { incr i } {
+          for { set j [expr { $y_min / $bin }] } { !$crossing && $j <= $y_max / $bin } { incr j } {
+            if { ![dict exists $cell_bins $i,$j] } {
+              continue
+            }
+            foreach cell [dict get $cell_bins $i,$j] {
+              lassign $cell cx_min cy_min cx_max cy_max
+              if { $x_min < $cx_max && $x_max > $cx_min && $y_min < $cy_max && $y_max > $cy_min } {
+                set crossing 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $crossing } {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
