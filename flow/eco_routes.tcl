@@ -104,3 +104,45 @@ proc crossing_nets { block cells skip } {
   }
   return $found
 }
+
+# Detailed routing of the nets without wires, with every wired net kept.
+# The track assignment works on the guides of every net, wires or not,
+# and with all guides kept its first routing pass left 5,809 violations
+# for 127 hold cells (run hold_eco_a). The wired nets lose their guides for
+# this routing, so that the router sees only their wires, and get them
+# back after it.
+# The router reads the wires of the clock nets that have the tree's
+# non-default rule (double spacing) as if it had drawn them, and with the
+# rule in place it marked 179 spacing violations between their pin vias
+# and the supply rails all over the block, which it could not mend
+# without their guides (run hold_eco_b). The rule is taken off every net
+# for this routing and put back after it; the new nets have none.
+proc route_unwired_nets { block drc_report label } {
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    dict set kept_guides [$net getName] [net_guides $net]
+    $net clearGuides
+  }
+  puts "$label: [dict size $kept_guides] wired nets without guides for the routing"
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "$label: the non-default rule taken off [dict size $rules] nets for the routing"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  set violations [detailed_route_num_drvs]
+  dict for {name entries} $kept_guides {
+    restore_guides [$block findNet $name] $entries
+  }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  return $violations
+}

@@ -233,51 +233,12 @@ proc hold_eco_round { round } {
   puts "hold_eco: the incremental global routing changed the guides of $restored wired nets,\
     which got theirs back; [llength $unwired] other nets without wires are routed too"
 
-  # The track assignment works on the guides of every net, wires or not,
-  # and with all guides kept its first routing pass left 5,809 violations
-  # for 127 cells (run hold_eco_a). The wired nets lose their guides for
-  # this routing, so that the router sees only their wires, and get them
-  # back after it.
-  set kept_guides [dict create]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    dict set kept_guides $name [net_guides $net]
-    $net clearGuides
-  }
-  puts "hold_eco: [dict size $kept_guides] wired nets without guides for the routing"
-  # The router reads the wires of the clock nets that have the tree's
-  # non-default rule (double spacing) as if it had drawn them, and with the
-  # rule in place it marked 179 spacing violations between their pin vias
-  # and the supply rails all over the block, which it could not mend
-  # without their guides (run hold_eco_b). The rule is taken off every net
-  # for this routing and put back after it; the new nets have none.
-  set rules [dict create]
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" } {
-      dict set rules [$net getName] $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  puts "hold_eco: the non-default rule taken off [dict size $rules] nets for the routing"
-
   set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc_$round.rpt -droute_end_iter 64 \
-    -drc_report_iter_step 5 -verbose 1
-  set violations [detailed_route_num_drvs]
+  set violations [route_unwired_nets $block $::env(REPORTS_DIR)/6_hold_eco_drc_$round.rpt hold_eco]
   puts "hold_eco: round $round, detailed routing took [expr { [clock seconds] - $start }] s,\
     $violations violations"
   if { $violations > 0 } {
     error "hold_eco: detailed routing left $violations violations"
-  }
-  dict for {name entries} $kept_guides {
-    restore_guides [$block findNet $name] $entries
-  }
-  dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
   }
   filler_placement $fill_masters
   global_connect

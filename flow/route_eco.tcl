@@ -558,9 +558,12 @@ global_route -end_incremental
 # DRT-1231 (a pin without access point) on a net that the stage had not
 # changed. With full, the default, every signal net loses its wires and
 # the router routes the whole block along the kept and the new guides.
+# With changed, the nets that keep their wires are held without guides and
+# without the non-default rule while the others are routed, as the hold ECO
+# of the final report routes its cells.
 set reroute_mode [expr { [info exists ::env(ROUTE_ECO_REROUTE)] ? $::env(ROUTE_ECO_REROUTE) : "full" }]
-if { $reroute_mode ni {all full} } {
-  error "route_eco: ROUTE_ECO_REROUTE is $reroute_mode, not all or full"
+if { $reroute_mode ni {all full changed} } {
+  error "route_eco: ROUTE_ECO_REROUTE is $reroute_mode, not all, full or changed"
 }
 set moved_guides 0
 set unwired 0
@@ -598,10 +601,14 @@ puts "route_eco: reroute $reroute_mode"
 set start [clock seconds]
 # markers every fifth pass (5_3_route_eco_drc.rpt-5, -10, ...), so that a
 # round that stops converging can be read before it ends
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 \
-  -drc_report_iter_step 5 -verbose 1
+if { $reroute_mode == "changed" } {
+  set violations [route_unwired_nets $block $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt route_eco]
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -droute_end_iter 64 \
+    -drc_report_iter_step 5 -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "route_eco: detailed routing took [expr { [clock seconds] - $start }] s"
-set violations [detailed_route_num_drvs]
 puts "route_eco: router violations $violations"
 if { $violations > 0 } {
   error "route_eco: detailed routing left $violations violations"
