@@ -98,30 +98,18 @@ proc pin_arrival { pin_name { update 1 } } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_clock_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-# A clock cell ahead of some loads of one net, made in the database: the
-# cell takes the loads' net at its input and drives them on a new net.
-# insert_buffer -load_pins without -buffer_name stopped with signal 11 in
-# makeNewInstName here; cells made in the database like the macros' buffers
-# gave the same arrivals on clean_b's placement.
-proc clock_cell_before { iterms master name x y } {
-  set block [ord::get_db_block]
-  set net [[lindex $iterms 0] getNet]
-  set cell [odb::dbInst_create $block $master $name]
-  set cell_net [odb::dbNet_create $block ${name}_net]
-  $cell_net setSigType CLOCK
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $cell_net
-  foreach iterm $iterms {
-    $iterm connect $cell_net
-  }
-  return $cell
-}
+source [file join [file dirname [file normalize [info script]]] clock_cells.tcl]
 
+# The macros' clock pins count in the domain's skew and insertion window,
+# so the lead is kept to 45 ps on placement parasitics, which run about 13 ps
+# less ahead of the registers once routed (run clean_d). The branches that
+# the routes make longer are balanced on the routed database
+# (flow/clock_balance.tcl): on clean_d's routes a 49.7 um branch from a
+# second-level trunk net ran 227 um of wire around the macros and clocked
+# the line buffer's low half 91 ps after its high half. Trials that kept the
+# macros to nets within 25 um found only leaf nets near the bitmap macros,
+# which clocked them 130 ps after the target.
+set macro_lead 45.0
 set macro_branches {}
 set macro_clock_count 0
 set_case_analysis 0 [get_ports test_scan_enable]
@@ -148,7 +136,7 @@ foreach inst [$block getInsts] {
     }
     set times [lsort -real $times]
     set middle [lindex $times [expr { [llength $times] / 2 }]]
-    set target [expr { $middle - 60.0 }]
+    set target [expr { $middle - $macro_lead }]
 
     # the pin's buffer, on the channel side of the pin edge
     lassign [$iterm getAvgXY] - pin_x pin_y
@@ -542,9 +530,22 @@ foreach clock {clk_core clk_xbar} {
 unset_case_analysis [get_ports test_scan_enable]
 
 # arrival range of each gated group and of the free registers
+# a leaf net's group is the first cell above it that is not a clock buffer:
+# a functional clock gate, or the controller's multiplexer for free registers
+proc clock_group { net } {
+  while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "(port)"
+}
 set groups [dict create]
+set_case_analysis 0 [get_ports test_scan_enable]
 dict for {name time} [leaf_arrivals] {
-  regsub {^clknet_\S*?_(leaf_)?\d*_*} $name {} group
+  set group [clock_group [$block findNet $name]]
   if { [dict exists $groups $group] } {
     lassign [dict get $groups $group] low high count
     dict set groups $group [list [expr { min($low, $time) }] [expr { max($high, $time) }] [incr count]]
