@@ -277,6 +277,17 @@ copy read enters during the response drain after a clk_core reset, or in the
 cycle in which a migration start clears its bitmap word. A line has at most
 one copy read out.
 
+The next candidate is chosen at the edge at which the current one's read
+enters the egress queue, from the channels after it in round-robin order.
+If no channel has a read ready then, the choice is made at the first edge
+at which one has. A channel is passed over at an edge if, in the cycle
+before it, S3 holds a host write to its page that will be mirrored. This
+holds in the first pass as well as in a re-copy pass, so the channel's
+next read goes after that write. A first-pass candidate keeps its turn
+when such a write reaches S3 after the choice. A re-copy candidate is
+dropped instead (see Re-copy passes), and the next channel is chosen at
+the edge at which the write enters the egress queue.
+
 A response passes the response port register, where it is matched against
 the read slots, and then the response register, which holds the line, its
 slot, and the channel and line number that the slot table gives for the
@@ -296,12 +307,15 @@ response register goes ahead of a parked line, and parking takes the line
 buffer port ahead of a read-back. The response register therefore never
 waits, and ``rsp_in_ready`` is low only in reset.
 
-The first pass reads lines 0 to 63 in order. It is held until the request
-that was in S3 after the edge at which the MIGRATE's tag row was written, if
-there was one, has entered the egress queue. Requests that were already in
-the egress queue leave ahead of the first copy read, because the queue keeps
-its order. A host write that was already past S2 would otherwise leave after
-the copy read of its line, unclassified, and be lost at commit.
+The first pass reads lines 0 to 63 in order. Its reads do not write the
+dirty bitmap, since no bit of a line can be set before the line's first
+read, and only a re-copy read clears a bit. The first pass is held until
+the request that was in S3 after the edge at which the MIGRATE's tag row
+was written, if there was one, has entered the egress queue. Requests that
+were already in the egress queue leave ahead of the first copy read,
+because the queue keeps its order. A host write that was already past S2
+would otherwise leave after the copy read of its line, unclassified, and be
+lost at commit.
 
 Host writes during a copy
 -------------------------
@@ -589,10 +603,30 @@ enable net become quiet everywhere, the sequencer enters BURST and opens the
 gate for exactly the programmed number of pulses, one to four, if its domain
 is the selected one, and then enters DONE. The gate stays closed in DONE
 until ``test_scan_enable`` rises, which returns the sequencer to ARMED. The
-controller needs no reset. The tester holds clk_scan low whenever
-``test_scan_enable`` changes, and the burst gate is closed then. The
-multiplexer thus switches only between two quiet inputs. The controllers'
-registers run on the raw PLL clocks and are not scanned.
+tester holds clk_scan low whenever ``test_scan_enable`` changes, and the
+burst gate is closed then. The multiplexer thus switches only between two
+quiet inputs. The controllers' registers run on the raw PLL clocks and are
+not scanned.
+
+The controller has no reset, because a block reset that the tester can
+pulse during capture would restart or cut a burst. Instead a second
+``pme_sync`` carries ``test_mode`` into the PLL domain, and while the
+synchronized copy is low the sequencer is held in DONE with the burst flag
+low and both counters at zero. The PLL clocks run in func, so the sequencer
+is known before ``test_mode`` rises. It then stays in DONE, and the first
+burst follows the first rise and fall of ``test_scan_enable``. The gate
+enable falls cleanly at the rise of ``test_mode`` because the burst flag is
+already low.
+
+If ``test_mode`` falls during a capture, the burst gate opens at once and
+the controller passes its PLL clock as in func. The sequencer reaches DONE
+at the fourth PLL edge after the fall, counting the sampling edge, the two
+synchronizer flops and the sequencer register. ``test_mode`` must therefore
+stay low for at least four PLL cycles, 4.0 ns for both controllers. After
+that a rise of ``test_mode`` gives no pulse until ``test_scan_enable`` has
+risen and fallen again. After a shorter low time the rest of the
+interrupted sequence may still run once ``test_mode`` is high, and never
+gives more than the programmed count.
 
 Only one domain pulses in a burst, so no path between clk_core and clk_xbar
 is captured at speed. The capture constraints say so beside those paths and
@@ -1139,7 +1173,7 @@ the interface document, and checks the block against a transaction model.
    * - ``+test=backpressure``
      - egress refusals with response bursts, parked lines
    * - ``+test=channels``
-     - round-robin service of the channels, and on every channel the first-read fence with a host write waiting in S3, re-copy passes up to RECOPY_LIMIT (7 on one channel) and the forced finish, and the host share of egress under a burst of copy writes
+     - round-robin service of the channels, and on every channel the first-read fence with a host write waiting in S3, re-copy passes up to RECOPY_LIMIT (7 on one channel) and the forced finish, the host share of egress under a burst of copy writes, and on every channel a first pass that is passed over only while a mirrored host write to its page is in S3
    * - ``+test=random``
      - mixed host traffic, migrations, commands and backpressure from a seed (seeds 1, 2, 4 and 5)
    * - ``+test=scan``

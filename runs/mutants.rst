@@ -9,10 +9,11 @@ the specification; the results are below. Three of them (94, 90 and 110)
 change what the ports show in a way that the specification fixes, and the
 bench now catches each of them. Three (26, 28 and 105) are equivalent by
 the argument given. Mutant 27 changes only which channel's first-pass read
-goes next around a mirror write of the same page. The RTL already departs
-there from the round-robin order that the specification gives, by a rule
-that the specification does not state, so no check can separate the
-mutant from the design, and it stays a survivor.
+goes next around a mirror write of the same page. The RTL departed there
+from the round-robin order that the specification gave, by a rule that the
+specification did not state. The specification now states that rule, the
+reference model checks it, and the bench catches the mutant (last section
+below).
 
 Mutant 94: ``u_rst_core.stage1_q`` is never reset
 ---------------------------------------------------
@@ -211,3 +212,88 @@ arbiter had kept waiting behind the copy traffic, left egress at cycle
 121, seed 2 from 133 to 195, seed 4 from 90 to 133). The check therefore
 cannot be added until the specification states the rule that the RTL
 applies to first-pass reads.
+
+Mutant 27 caught through the first-pass turns
+---------------------------------------------
+
+The extra bitmap clears of mutant 27 still cannot be seen. Each one clears
+a bit that is already clear, and the bench may not reach inside the design
+(the sign-off's design check lists every ``dut.`` path and ``bind`` in the
+bench), so no check was put on the bitmap's write port. The mutant's other
+effect shows at egress. The specification (Copying a page) now states the
+rule that the RTL applies to the candidate choice. The next candidate is
+chosen at the edge at which the current one's read enters the egress
+queue, and a channel is passed over while S3 holds a host write to its
+page that will be mirrored, in its first pass as in a re-copy pass. A
+first-pass candidate keeps its turn when such a write reaches S3 after the
+choice, where the mutant drops it. The same section now says that
+first-pass reads do not write the bitmap.
+
+New check (``check_copy_read_turn`` in tb/pme_ref_model.sv, in every run):
+when a channel makes two copy reads with no read between them of a channel
+that is in its first pass with 1 to 63 reads made, a host write to that
+channel's page, mirrored at egress or not yet out, must have been in S3 in
+one of the choice cycles. A choice cycle is the cycle before each read from
+the first of the two up to the last one before the second drove the pins.
+A write counts as in S3 from four cycles after its acceptance to the cycle
+before it drives the pins. The check is skipped where ``req_out_ready`` was
+low, or the block was in test mode or reset, within four cycles before the
+first of the two reads.
+
+New trial (``first_pass_turn`` in ``+test=channels``, once with each channel
+watched): the watched channel and the channel three above it start their
+first passes together, with a device latency of 200 cycles and up to 400
+cycles of jitter, so that candidates wait for slots while egress is free.
+From the watched page's fourth copy write until its 64th copy read, single
+host writes to its lines below its copy write count follow each other 0 to
+3 cycles after the previous one left egress. The unmutated design passed
+over the watched channel 1 to 8 times a trial, each time with a write in S3
+at a choice.
+
+Runs of the new check
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench was built with Verilator as the mutants check builds it, from the
+mutated netlist of the sign-off run before the change (``signoff run
+signoff/selayar_pme.toml --only bench,mutants -j 4 --out
+so_before``) and from the RTL, with this
+bench, and run from the project's root with ``+verilator+seed+1
++verilator+rand+reset+1 +period_ns=1`` and each of the twelve runs of
+design.json. The figures are from these runs on the working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - source
+     - runs
+     - result
+   * - RTL
+     - all twelve of design.json
+     - BENCH PASS in each.
+   * - mutated netlist, none (150)
+     - all twelve
+     - BENCH PASS in each.
+   * - mutated netlist, 27
+     - all twelve
+     - BENCH PASS in seven. BENCH FAIL in ``test=channels`` (10 errors), ``test=backpressure`` (2), ``test=random,seed=2`` (4), ``test=random,seed=4`` (5) and ``test=random,seed=5`` (2), for example ``channel 2, in its first pass at line 37, was passed over between the copy reads of channel 5 at cycles 40182 and 40203 with no mirrored write to its page in S3 at a choice``.
+
+Outside design.json the RTL also passed ``+test=random`` with seeds 1 to 80
+and ``+test=workload``, ``backpressure``, ``resets``, ``channels`` and
+``directed`` with seeds 2 to 25, and mutant 27 failed ``+test=channels``
+with each of the seeds 1 to 25.
+
+The sign-off command run again on the working tree (``signoff run
+signoff/selayar_pme.toml --only bench,mutants -j 4 --out
+so_after``) gave::
+
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 345 s
+
+with 28 of 30 caught over all modules (1 set aside) and 19 of 20 in
+control logic (2 others proved equivalent, 1 set aside). Mutant 27 is
+caught by ``test=random,seed=5``, and the survivors are 26, 28 and 105,
+whose arguments above still hold. Between the two sign-off runs the clock
+controller's RTL changed (``pme_occ``), which moved some numbers of the
+draw over all modules. The run before had 27 of 30 caught and the
+survivors 26, 27, 28 and 105, which are the same mutants in both draws.

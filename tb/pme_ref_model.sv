@@ -7,6 +7,8 @@ package pme_ref_model;
   localparam int WAYS = 4;
   localparam int DRAIN_CYCLES = 1024;
   localparam int FLIP_CYCLES = 16;
+  localparam int S3_AFTER_ACCEPT = 4;
+  localparam int TURN_HISTORY = 4096;
 
   localparam bit [3:0] OP_READ = 4'h1;
   localparam bit [3:0] OP_WRITE = 4'h2;
@@ -243,6 +245,12 @@ package pme_ref_model;
   } host_request_t;
 
   typedef struct {
+    page_key_t key;
+    longint accept_cycle;
+    longint egress_cycle;
+  } mirrored_write_t;
+
+  typedef struct {
     longint due;
     int generation;
     bit [47:0] header;
@@ -294,6 +302,13 @@ package pme_ref_model;
     bit read_pending [line_addr_t];
     int copy_read_count [line_addr_t];
 
+    // copy read turns
+    longint egress_timing_lost;
+    longint channel_last_read [CHANNELS];
+    longint turn_reads [$];
+    mirrored_write_t turn_writes [$];
+    int turns_passed_over;
+
     // configuration
     command_record commands [bit [11:0]];
     command_record sent_order [$];
@@ -335,6 +350,7 @@ package pme_ref_model;
       engine_id = engine;
       core_release_cycle = -100000;
       first_copy_read_cycle = -1;
+      egress_timing_lost = 0;
       last_answered_index = -1;
       clear_engine_state();
     endfunction
@@ -371,6 +387,10 @@ package pme_ref_model;
     function void clear_engine_state();
       foreach (channel_busy[i])
         channel_busy[i] = 0;
+      foreach (channel_last_read[i])
+        channel_last_read[i] = -1;
+      turn_reads.delete();
+      turn_writes.delete();
       foreach (slots[i]) begin
         slots[i].busy = 0;
         slots[i].answered = 0;
@@ -542,6 +562,7 @@ package pme_ref_model;
       line_addr_t source_line;
       line_addr_t out_line;
       bit to_dest;
+      mirrored_write_t mirrored;
       if (host_fifo.size() == 0) begin
         error($sformatf("egress carried a host request that ingress never accepted: header %h", header));
         return;
@@ -617,6 +638,10 @@ package pme_ref_model;
             if (mirror_expect_address.size() > mirror_peak)
               mirror_peak = mirror_expect_address.size();
             mirror_queued[source_line] = mirror_queued.exists(source_line) ? mirror_queued[source_line] + 1 : 1;
+            mirrored.key = source_key;
+            mirrored.accept_cycle = request.accept_cycle;
+            mirrored.egress_cycle = cycle;
+            turn_writes.push_back(mirrored);
           end
         end
       end
@@ -686,6 +711,7 @@ package pme_ref_model;
       if (mirror_queued.exists(address) && mirror_queued[address] > 0)
         error($sformatf("copy read of %h left ahead of %0d queued mirror writes of the line", address,
                         mirror_queued[address]));
+      check_copy_read_turn(page.channel);
       if (first_copy_read_cycle < 0)
         first_copy_read_cycle = cycle;
       line_dirty.delete(address);
@@ -706,6 +732,59 @@ package pme_ref_model;
         held.push_back(response);
       else
         schedule_response(response);
+    endfunction
+
+    // turns of first-pass reads
+    // the candidate is chosen in the cycle in which the read before it is granted, which is the cycle before that
+    // read drives the pins once req_out_ready has been high for four cycles. a write is in S3 at the earliest four
+    // cycles after its acceptance and at the latest in the cycle before it drives the pins.
+    function bit mirrored_write_in_s3(page_key_t key, longint choices [$]);
+      foreach (turn_writes[i])
+        if (turn_writes[i].key == key)
+          foreach (choices[j])
+            if (choices[j] >= turn_writes[i].accept_cycle + S3_AFTER_ACCEPT && choices[j] < turn_writes[i].egress_cycle)
+              return 1;
+      foreach (host_fifo[i])
+        if (host_fifo[i].header[3:0] == OP_WRITE && header_key(host_fifo[i].header) == key)
+          foreach (choices[j])
+            if (choices[j] >= host_fifo[i].accept_cycle + S3_AFTER_ACCEPT)
+              return 1;
+      return 0;
+    endfunction
+
+    function void check_copy_read_turn(int channel);
+      longint previous;
+      longint choices [$];
+      if (channel < 0 || channel >= CHANNELS)
+        return;
+      previous = channel_last_read[channel];
+      if (previous >= 0 && previous > egress_timing_lost + 4 && previous >= cycle - TURN_HISTORY) begin
+        foreach (turn_reads[i])
+          if (turn_reads[i] >= previous)
+            choices.push_back(turn_reads[i] - 1);
+        foreach (pages[key]) begin
+          page_record other;
+          other = pages[key];
+          if (other.channel < 0 || other.channel >= CHANNELS || other.channel == channel || other.committed)
+            continue;
+          if (other.state != PAGE_MIGRATE_SENT && other.state != PAGE_COPYING)
+            continue;
+          if (other.copy_reads == 0 || other.copy_reads >= LINES || channel_last_read[other.channel] >= previous)
+            continue;
+          if (mirrored_write_in_s3(key, choices))
+            turns_passed_over++;
+          else
+            repeated_error("first-pass turn",
+                           $sformatf("channel %0d, in its first pass at line %0d, was passed over between the copy reads of channel %0d at cycles %0d and %0d with no mirrored write to its page in S3 at a choice",
+                                     other.channel, other.copy_reads, channel, previous, cycle));
+        end
+      end
+      channel_last_read[channel] = cycle;
+      turn_reads.push_back(cycle);
+      while (turn_reads.size() > 0 && turn_reads[0] < cycle - TURN_HISTORY)
+        void'(turn_reads.pop_front());
+      while (turn_writes.size() > 0 && turn_writes[0].egress_cycle < cycle - TURN_HISTORY)
+        void'(turn_writes.pop_front());
     endfunction
 
     function void schedule_response(response_t response);

@@ -322,6 +322,8 @@ module selayar_pme_tb;
     cycle = cycle + 1;
     model.cycle = cycle;
     copy_writes_before = model.copy_writes_total;
+    if (test_mode || !rst_core_n || !req_out_ready)
+      model.egress_timing_lost = cycle;
 
     // in test mode the port rules of functional mode do not apply, and the reset counts restart on leaving it
     if (test_mode) begin
@@ -2509,6 +2511,44 @@ module selayar_pme_tb;
     wait_host_idle(5000);
   endtask
 
+  // Two channels copy their first passes with slow and scattered responses, while single host writes to lines
+  // that one of them has mostly copied reach S3 at every phase of its copy reads. The model checks each time that
+  // channel is passed over.
+  task automatic first_pass_turn(input int watched_channel);
+    page_key_t watched;
+    page_key_t other;
+    command_record watched_record;
+    command_record other_record;
+    int latency_before;
+    int passed_before;
+    int writes;
+    latency_before = model.latency;
+    wait_quiet(5000);
+    model.latency = 200;
+    model.latency_jitter = 400;
+    watched = fresh_page(roomy_set(3));
+    other = fresh_page(roomy_set(3));
+    passed_before = model.turns_passed_over;
+    start_migration(watched, watched_channel, watched_record);
+    start_migration(other, (watched_channel + 3) % CHANNELS, other_record);
+    wait_answer(watched_record, 20000);
+    wait_answer(other_record, 20000);
+    wait_copy_writes(watched, 4, 20000);
+    writes = 0;
+    while (model.pages.exists(watched) && model.pages[watched].copy_reads < LINES) begin
+      host_write(line_address(watched, random_below(model.pages[watched].copy_writes)));
+      wait_host_idle(2000);
+      wait_cycles(random_below(4));
+      writes++;
+    end
+    $display("NOTE first-pass turns of channel %0d: passed over %0d times during %0d single host writes to its page",
+             watched_channel, model.turns_passed_over - passed_before, writes);
+    wait_commit(watched, 20000);
+    wait_commit(other, 20000);
+    model.latency = latency_before;
+    model.latency_jitter = 0;
+  endtask
+
   task automatic test_channels();
     watchdog_ns = 300000;
     model.latency = 40;
@@ -2539,6 +2579,8 @@ module selayar_pme_tb;
     write_register(REG_RECOPY_LIMIT, 64'd4);
     for (int trial = 0; trial < 4; trial++)
       recopy_turn(trial);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      first_pass_turn(channel);
     for (int channel = 0; channel < CHANNELS; channel++)
       for (int trial = 0; trial < 2; trial++)
         forced_mark_wait(channel, trial);
