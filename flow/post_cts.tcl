@@ -543,9 +543,13 @@ proc clock_group { net } {
   return "(port)"
 }
 set groups [dict create]
+set db_nets [dict create]
+foreach net [$block getNets] {
+  dict set db_nets [string map {\\ ""} [$net getName]] $net
+}
 set_case_analysis 0 [get_ports test_scan_enable]
 dict for {name time} [leaf_arrivals] {
-  set group [clock_group [$block findNet $name]]
+  set group [clock_group [dict get $db_nets $name]]
   if { [dict exists $groups $group] } {
     lassign [dict get $groups $group] low high count
     dict set groups $group [list [expr { min($low, $time) }] [expr { max($high, $time) }] [incr count]]
