@@ -215,10 +215,10 @@ proc best_tap { group x y own_net wanted_late lowest_early highest_late offset_l
   if { ![dict exists $taps $group] } {
     return ""
   }
-  upvar #0 inst_shift inst_shift excluded excluded
+  upvar #0 inst_shift inst_shift excluded excluded removed removed
   foreach tap [dict get $taps $group] {
     lassign $tap net driver tap_x tap_y tap_late tap_early
-    if { [dict exists $excluded $driver] } {
+    if { [dict exists $excluded $driver] || [dict exists $removed $driver] } {
       continue
     }
     if { [dict exists $inst_shift $driver] } {
@@ -305,9 +305,8 @@ foreach inst [$block getInsts] {
     lappend branches [list [llength $timed] $inst $buffers $timed]
   }
 }
-set branch_moves 0
-foreach branch [lsort -integer -decreasing -index 0 $branches] {
-  lassign $branch - inst buffers pins
+proc branch_range { pins } {
+  upvar #0 sink_time sink_time
   set branch_late ""
   set branch_early ""
   foreach pin $pins {
@@ -319,6 +318,52 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
       set branch_early $early
     }
   }
+  return [list $branch_early $branch_late]
+}
+proc shift_branch { inst buffers pins delta_late delta_early } {
+  upvar #0 sink_time sink_time inst_shift inst_shift
+  foreach pin $pins {
+    lassign [dict get $sink_time $pin] late early
+    dict set sink_time $pin [list [expr { $late + $delta_late }] [expr { $early + $delta_early }]]
+  }
+  foreach buffer [concat [list [$inst getName]] $buffers] {
+    lassign [expr { [dict exists $inst_shift $buffer] ? [dict get $inst_shift $buffer] : {0.0 0.0} }] shift_late shift_early
+    dict set inst_shift $buffer [list [expr { $shift_late + $delta_late }] [expr { $shift_early + $delta_early }]]
+  }
+}
+
+# delay cells of the tree builder and the root pads
+# A delay cell whose whole branch is later than wanted comes out, largest
+# branch first, as long as its earliest sink stays in the band; the leaves
+# that then fall early are padded below.
+set removed [dict create]
+set delay_removed 0
+foreach branch [lsort -integer -decreasing -index 0 $branches] {
+  lassign $branch - inst buffers pins
+  if { ![regexp {^delaybuf_|\.u_root_pad_} [$inst getName]] } {
+    continue
+  }
+  lassign [branch_range $pins] branch_early branch_late
+  set step_late [expr { [late [$inst getName]/Y] - [late [$inst getName]/A] }]
+  set step_early [expr { [early [$inst getName]/Y] - [early [$inst getName]/A] }]
+  if { $branch_late <= $band_high - 15.0 || $branch_early - $step_early < $band_low } {
+    continue
+  }
+  edit [list clock_remove_cell [$inst getName]]
+  dict set removed [$inst getName] 1
+  shift_branch $inst $buffers $pins [expr { -$step_late }] [expr { -$step_early }]
+  incr delay_removed
+  puts [format "clock_balance: delay cell %s out, %d sinks from %.1f-%.1f to %.1f-%.1f ps" [$inst getName] \
+    [llength $pins] $branch_early $branch_late [expr { $branch_early - $step_early }] [expr { $branch_late - $step_late }]]
+}
+
+set branch_moves 0
+foreach branch [lsort -integer -decreasing -index 0 $branches] {
+  lassign $branch - inst buffers pins
+  if { [dict exists $removed [$inst getName]] } {
+    continue
+  }
+  lassign [branch_range $pins] branch_early branch_late
   if { $branch_late <= $band_high } {
     continue
   }
@@ -348,18 +393,11 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
   edit [list clock_move_input [$inst getName] A $tap]
   dict incr tap_use $tap
   incr branch_moves
-  foreach pin $pins {
-    lassign [dict get $sink_time $pin] late early
-    dict set sink_time $pin [list [expr { $late + $delta_late }] [expr { $early + $delta_early }]]
-  }
-  foreach buffer [concat [list [$inst getName]] $buffers] {
-    lassign [expr { [dict exists $inst_shift $buffer] ? [dict get $inst_shift $buffer] : {0.0 0.0} }] shift_late shift_early
-    dict set inst_shift $buffer [list [expr { $shift_late + $delta_late }] [expr { $shift_early + $delta_early }]]
-  }
+  shift_branch $inst $buffers $pins $delta_late $delta_early
   puts [format "clock_balance: branch of %s, %d sinks, moved to %s: %.1f-%.1f to %.1f-%.1f ps" \
     [$inst getName] [llength $pins] $tap $branch_early $branch_late $new_early $new_late]
 }
-puts "clock_balance: $branch_moves branches moved"
+puts "clock_balance: $delay_removed delay cells out, $branch_moves branches moved"
 
 # leaves
 # A late leaf first loses the pad cells ahead of it, then moves its buffer
