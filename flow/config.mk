@@ -92,6 +92,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 export ECO_TCL              = $(PROJECT_DIR)/flow/eco.tcl
+# hold cells on the global routes only when asked for; hold is repaired on
+# the routed database after the clock balance
+export GRT_ECO_HOLD        ?= 0
 
 # the ECO on the detailed-routed database (flow/route_eco.tcl): the clock
 # step and the repairs on the routed parasitics, new hold cells moved beside

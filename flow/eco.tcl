@@ -121,55 +121,65 @@ puts "eco: setup repair took [expr { [clock seconds] - $start }] s"
 estimate_parasitics -global_routing
 eco_report "after the setup repair"
 
-# the platform bars the delay cells; the hold cells of this ECO are HB1xp67
-unset_dont_use [get_lib_cells */$eco_cell]
-set block [ord::get_db_block]
-set eco_master [[ord::get_db] findMaster $eco_cell]
-set inserted 0
-set short_of_setup 0
-set eco_index 0
-dict for {pin entry} [hold_misses $hold_margin $port_hold_margin] {
-  lassign $entry slack corner
-  # the endpoint is a cell's input pin or an output port
-  set endpoint [get_pins -quiet $pin]
-  if { $endpoint != "" } {
-    set load [sta::sta_to_db_pin $endpoint]
-    lassign [$load getAvgXY] - x y
-  } else {
-    set endpoint [get_ports -quiet $pin]
-    set load [$block findBTerm $pin]
-    if { $endpoint == "" || $load == "NULL" } {
-      error "eco: the hold endpoint $pin is neither a pin nor a port"
+# hold cells
+# With the routed clock balance (flow/clock_balance.tcl) the clock arrivals
+# move after detailed routing, and hold is repaired on the balanced tree by
+# the ECO ahead of the fill cells, so these cells are left out unless
+# GRT_ECO_HOLD is 1. Cells sized here on the global routes of an unbalanced
+# tree numbered 4,431, against 1,425 in run clean_d.
+if { [info exists ::env(GRT_ECO_HOLD)] && $::env(GRT_ECO_HOLD) } {
+  # the platform bars the delay cells; the hold cells of this ECO are HB1xp67
+  unset_dont_use [get_lib_cells */$eco_cell]
+  set block [ord::get_db_block]
+  set eco_master [[ord::get_db] findMaster $eco_cell]
+  set inserted 0
+  set short_of_setup 0
+  set eco_index 0
+  dict for {pin entry} [hold_misses $hold_margin $port_hold_margin] {
+    lassign $entry slack corner
+    # the endpoint is a cell's input pin or an output port
+    set endpoint [get_pins -quiet $pin]
+    if { $endpoint != "" } {
+      set load [sta::sta_to_db_pin $endpoint]
+      lassign [$load getAvgXY] - x y
+    } else {
+      set endpoint [get_ports -quiet $pin]
+      set load [$block findBTerm $pin]
+      if { $endpoint == "" || $load == "NULL" } {
+        error "eco: the hold endpoint $pin is neither a pin nor a port"
+      }
+      set box [[lindex [$load getBPins] 0] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
-    set box [[lindex [$load getBPins] 0] getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set needed [expr { int(ceil(-$slack / [dict get $cell_delay $corner])) }]
+    set room [expr { int(floor(([setup_slack $endpoint] - $setup_margin) / $setup_cost)) }]
+    set count [expr { min($needed, max($room, 0)) }]
+    if { $count < $needed } {
+      incr short_of_setup
+      puts [format "eco: %s misses hold and its margin by %.1f ps (%s); setup leaves room for %d of %d cells" \
+        $pin [expr { -$slack }] $corner $count $needed]
+    }
+    # the cells go in by odb, since insert_buffer's own legalizer has no
+    # placement grid in this stage and stopped on a division by zero
+    for { set i 0 } { $i < $count } { incr i } {
+      set net [$load getNet]
+      set cell [odb::dbInst_create $block $eco_master eco_hold_$eco_index]
+      set cell_net [odb::dbNet_create $block eco_hold_net_$eco_index]
+      $load disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $cell_net
+      $load connect $cell_net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr eco_index
+      incr inserted
+    }
   }
-  set needed [expr { int(ceil(-$slack / [dict get $cell_delay $corner])) }]
-  set room [expr { int(floor(([setup_slack $endpoint] - $setup_margin) / $setup_cost)) }]
-  set count [expr { min($needed, max($room, 0)) }]
-  if { $count < $needed } {
-    incr short_of_setup
-    puts [format "eco: %s misses hold and its margin by %.1f ps (%s); setup leaves room for %d of %d cells" \
-      $pin [expr { -$slack }] $corner $count $needed]
-  }
-  # the cells go in by odb, since insert_buffer's own legalizer has no
-  # placement grid in this stage and stopped on a division by zero
-  for { set i 0 } { $i < $count } { incr i } {
-    set net [$load getNet]
-    set cell [odb::dbInst_create $block $eco_master eco_hold_$eco_index]
-    set cell_net [odb::dbNet_create $block eco_hold_net_$eco_index]
-    $load disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $cell_net
-    $load connect $cell_net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr eco_index
-    incr inserted
-  }
+  puts "eco: $inserted hold cells inserted; $short_of_setup endpoints short of setup room"
+} else {
+  puts "eco: hold left to the ECO on the routed database"
 }
-puts "eco: $inserted hold cells inserted; $short_of_setup endpoints short of setup room"
 
 detailed_placement
 check_placement -verbose
