@@ -43,9 +43,10 @@ set_false_path -from $test_controls -through [get_pins u_occ_*.u_clock_mux.u_mux
 # from the pin itself; bounded here against the scan output delay, it read -3.3 ns (run g).
 set_false_path -from [get_ports test_mode] -to [get_ports test_scan_out*]
 
-# Scan enable and engine_id alone feed some registers, which the flow's endpoint check counts as
-# unconstrained without a clocked arrival. A zero input delay on both PLL clocks gives them one, and
-# the bounds above still govern every path from them.
-set lone_inputs [get_ports {test_scan_enable engine_id*}]
+# Scan enable, test mode and engine_id alone feed some registers (test mode its synchronizers in the
+# clock controllers), which the flow's endpoint check counts as unconstrained without a clocked
+# arrival. A zero input delay on both PLL clocks gives them one, and the bounds above still govern
+# every path from them.
+set lone_inputs [get_ports {test_scan_enable test_mode engine_id*}]
 set_input_delay -clock clk_core 0 $lone_inputs
 set_input_delay -clock clk_xbar 0 -add_delay $lone_inputs

@@ -394,6 +394,8 @@ synchronizers are not scanned, and the SRAM macros have no test logic.
 
    * - step
      - tester action
+   * - enter test mode
+     - with both PLL clocks running and ``test_mode`` low for at least four cycles of each, raise ``test_mode`` and ``test_scan_enable``
    * - shift
      - ``test_mode`` 1, ``test_scan_enable`` 1, ``clk_scan`` at up to 100 MHz. The tester takes 4.0 ns of the 10 ns period on the scan inputs and 4.0 ns on the outputs.
    * - enter capture
@@ -407,6 +409,14 @@ The PLL clocks must run whenever a capture is expected. ``test_mode``,
 ``test_capture_pulses`` and ``test_capture_xbar`` are held steady through a
 whole pattern. The 20 ns of low scan enable covers the synchronizer, the
 settle wait and four pulses of the slower clk_core with room to spare.
+
+The controllers have no reset. While ``test_mode`` is low, each holds its
+capture sequencer idle with its gate closed to bursts, and it takes four
+cycles of its PLL clock to get there, so ``test_mode`` must be low for at
+least 4.0 ns before test mode starts and whenever it is lowered in a
+pattern. A capture cut short by lowering ``test_mode`` gives no more than
+its programmed pulses, and the next burst needs a new rise and fall of
+``test_scan_enable``.
 
 Chains
 ~~~~~~
