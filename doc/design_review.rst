@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. Each
 fault they could show was fixed in the plan. DR-18 to DR-21 come from a
 second review of the plan after it gained INSTALL, HOST_ENABLE, the forced
 finish on a timeout and the response drain. DR-22 comes from the timing
-of the routed level after the RTL freeze, not from a review.
+of the routed level after the RTL freeze, not from a review, and DR-23 to
+DR-33 from a reading of run clean_d's records and logs.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,58 @@ of the routed level after the RTL freeze, not from a review.
      - serious
      - S3 registers the mirror and dirty classes from the next state of its flags, with no change of function or latency.
      - the bench runs with coverage and mutants, equivalence, signoff slack
+   * - DR-23
+     - The tree stage hangs each macro clock pin on the tree net that times it nearest a target ahead of the registers. On clean_d's routes the line buffer's low half, on a second-level trunk net 49.7 um away, was clocked at 407.4 ps and the tag SRAM at 253.5 ps, both outside the 270 to 350 ps window that counts every sink.
+     - serious
+     - The macros aim 45 ps ahead of their tree's median instead of 60, and the routed clock balance moves each macro buffer that is outside the band to a tap within 45 um, or pads it.
+     - scripts/check_targets.tcl on the final database, runs/tree_routed.rst
+   * - DR-24
+     - The tree stage balances on placement estimates at the platform's clock wire values, while the targets are read on the routed database. Per register the routed arrival was 38.0 ps earlier with a deviation of 9.9 ps, so the stage could not see the late tail.
+     - serious
+     - flow/clock_balance.tcl times the detailed-routed database and its extraction as check_targets does and sets the edits ahead of the routed ECO's repairs.
+     - the clock balance's log and check_targets, runs/tree_routed.rst
+   * - DR-25
+     - The free registers behind the burst gate spread over 94 ps, through the builder's four delay buffers, trunk nets led around the macros and leaf repeaters. The stage's report of the gated groups printed one leaf a group.
+     - moderate
+     - The routed balance takes out delay buffers and moves late branches to earlier taps, largest first. The report groups leaves by the first cell above them that is not a buffer.
+     - the tree stage's log, runs/tree_routed.rst
+   * - DR-26
+     - The routed-database clock step only took leaf pads out and moved port registers, so early sinks and late trunks stayed.
+     - serious
+     - The routed balance works in both directions, and hold at FF is repaired after it and checked by the sign-off in every mode.
+     - signoff slack, check_targets
+   * - DR-27
+     - About 10,000 hold cells followed from the spread and the scan links, and their kinds were not counted.
+     - moderate
+     - Hold cells on the global routes are left to the routed ECO after the balance (GRT_ECO_HOLD = 0).
+     - runs/tree_routed.rst, hold cells by kind
+   * - DR-28
+     - The README, the release notes and the integration notes gave the figures of different runs.
+     - moderate
+     - Each carries the figures of one named run and commit.
+     - README, release notes, integration notes
+   * - DR-29
+     - Run clean_d was two targets at two commits in a clone without the locked limits beside it, so its lock check was not applicable.
+     - moderate
+     - The release run is one ``make signoff`` of the release commit in a clean clone with the locked limits beside it.
+     - the release run
+   * - DR-30
+     - The hand-off SDC and pin table headers named an absolute build path.
+     - minor
+     - They name the run (RUN_NAME) and the commit.
+     - ``make handoff``
+   * - DR-31
+     - The ECO ahead of the fill cells routes the whole block again and lost 64.4 ps of setup on nets that it had not changed, and two scripts repeated the same routing steps.
+     - moderate
+     - The routing steps are shared (flow/eco_routes.tcl), and the ECO can route only its changed nets (ROUTE_ECO_REROUTE = changed).
+     - open until that mode has run at the ECO's scale
+   * - DR-32
+     - The clock controller's sequencer powers up unknown, so the controller's clock output on the final netlist is unknown from the rise of test_mode to the first scan enable.
+     - serious
+     - test_mode low, synchronized to the PLL clock, holds the sequencer in DONE. No reset is added, so a tester pulse cannot restart or cut a burst.
+     - controller testbench on the RTL and the netlist, with test_mode cut during bursts
+   * - DR-33
+     - Mutant 27 changes which channel's first-pass read goes next around a mirrored write, and no check separated it, because the specification did not state the rule that the RTL applies.
+     - minor
+     - The specification states the rule, and the reference model checks each first-pass turn.
+     - signoff mutants (runs/mutants.rst)

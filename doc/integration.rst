@@ -210,56 +210,69 @@ share, and the quadrant's drop down to the M9 straps adds to it.
 Measured on the final layout
 ----------------------------
 
-Each row names the run that measured it. The FF rows are the
-``max_clock_tree_path`` of the hand-off's FF model, whose minimum is set
-by the controllers' own registers, so the earliest register at FF is not
-given.
-Insertion delay runs from the clock pin through the controller to every
-register but the controllers' own, and is limited at SS only (Clocks).
-Power is measured in func over the throughput window of the workload run
-(Selayar-PME specification, Verification), and the static IR drop with the
-feed given under Power. The SRAM views are typical-only (Hand-off views),
-so figures on macro paths and the macros' power are estimates.
+The figures below are those of run clean_d (``make signoff`` in a clean
+clone of commit 29f1a89), the latest run built through the final stages.
+Its sign-off command passes, but its clock trees miss the insertion and
+skew targets, so the quadrant must balance to the arrivals measured here,
+not to the window of the specification. Insertion runs from the clock pin
+through the controller to every register and macro clock pin but the
+controllers' own, timed on the final extraction with no derating and scan
+enable low; the earliest sink is taken by its early arrival and the latest
+by its late one. Power is measured in func over the throughput window of
+the workload run (Selayar-PME specification, Verification), and the
+static IR drop with the feed given under Power. The SRAM views are
+typical-only (Hand-off views), so figures on macro paths and the macros'
+power are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 18 20 18
+   :widths: 34 10 22 16 18
 
    * - figure
      - corner
      - value
      - specification
      - run
-   * - clk_core insertion, earliest and latest register
+   * - clk_core registers, earliest and latest
      - SS
-     - 230.3 to 434.4 ps
+     - 273.6 to 392.4 ps
      - 270 to 350 ps
-     - clean_b
-   * - clk_core insertion, latest register
-     - FF
-     - 326.8 ps
-     -
-     - clean_b, FF model
-   * - clk_xbar insertion, earliest and latest register
+     - clean_d
+   * - clk_core macro clock pins, earliest and latest
      - SS
-     - 264.4 to 298.6 ps
+     - 253.5 to 407.4 ps
      - 270 to 350 ps
-     - clean_b
-   * - clk_xbar insertion, latest register
+     - clean_d
+   * - clk_core registers, earliest and latest
      - FF
-     - 186.9 ps
+     - 191.9 to 279.7 ps
      -
-     - clean_b, FF model
+     - clean_d
+   * - clk_core macro clock pins, earliest and latest
+     - FF
+     - 169.5 to 296.9 ps
+     -
+     - clean_d
+   * - clk_xbar registers, earliest and latest
+     - SS
+     - 268.7 to 305.3 ps
+     - 270 to 350 ps
+     - clean_d
+   * - clk_xbar registers, earliest and latest
+     - FF
+     - 166.8 to 190.2 ps
+     -
+     - clean_d
    * - power on the workload window, macros included
      - TT
-     - 87.5 mW
+     - 88.1 mW
      -
-     - clean_b
+     - clean_d
    * - static IR drop, worst of VDD and VSS
      - TT
      - 2.76% (VSS, 19.3 mV)
      - at most 3%
-     - clean_b
+     - clean_d
 
 Hand-off views
 --------------

@@ -86,6 +86,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # congested route (run grt_c). Repair is left to the tree stage and to the
 # ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Run tree_a's detailed routing was down to one violation, at a pin of the
+# descriptor SRAM, by its 35th pass and then spent over 40 minutes in its
+# 51st pass alone, on one thread. The ECO ahead of the fill cells routes the
+# whole block again and fails while violations remain, so this routing
+# stops after 40 passes.
+export DETAILED_ROUTE_END_ITERATION ?= 40
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 # antennas are repaired after detailed routing; ASAP7 has no diode cell, and
 # the repair after global routing left no routes for the parasitics estimate

@@ -76,3 +76,10 @@ ci_ee4e8d2,2026-12-27,ee4e8d2,.ci/run in a clean clone on three threads beside t
 clean_d,2026-12-27,29f1a89,make route in a clean clone of c5071a5 on twelve threads (stopped once in the tree stage and resumed; routed database bit for bit that of eco_vt and eco_hold) then make signoff NUM_CORES=12 SIGNOFF_ARGS=--record at ee4e8d2 and again at 29f1a89 (final report 23 min with 217 swaps and 33 delay cells; 317 nets routed in 1285 s to 0 violations),2.5,,,5.2,0,0,,
 signoff_clean_d,2026-12-27,29f1a89,whole sign-off with --record of run clean_d's final database from make signoff on twelve threads (SIGNOFF PASS: 27 passed; lock N/A in the clone; setup +14.8 ps at SS; hold +4.5 ps at FF; 33 min); scan shift 24 of 24; four-state 14 of 14; check_targets 4 passed 3 failed (clock tree),14.8,,0,4.5,0,0,9651.6,68896
 handoff_clean_d,2026-12-27,29f1a89,make handoff from run clean_d's final database in the clone on four threads (13 views and the manifest),,,,,,,,
+occ_reset,2026-12-27,e4914c8,clock controller bench with the sequencer held idle while test_mode is low (Verilator and Icarus on the RTL and on a synthesized netlist: 2391 passed each; the old RTL fails 17 and run clean_d's final netlist 19 in Icarus),,,,,,,,
+mutants_278648e,2026-12-27,278648e,signoff bench and mutants on the working tree with the first-pass turn check (bench 16 of 16; mutants 2 of 2; 28 of 30 caught over all modules and 19 of 20 in control; survivors 26 28 105),,,,,,,,
+balance_clean_d,2026-12-27,738188d,flow/clock_balance.tcl alone on run clean_d's routed database and extraction (4 delay buffers out; 40 branch moves; 65 edits; every sink predicted inside 278 to 342 ps but six S1 row leaves at up to 343.6 ps; 40 s),,,,,,,,
+tree_a_cts,2026-12-27,d2b8fec,tree stage on the placement of the new controller RTL (macros aimed 45 ps ahead; 820 leaf pad cells; 8244 hold cells; clk_core leaves 419.0 to 497.5 ps at SS on placement estimates against 390.6 to 457.6 in clean_d),,,,,,,,
+tree_a_grt,2026-12-27,13bde6f,global routing of tree_a and the global-route ECO without hold cells (overflow 3; setup +8.1 ps at SS; hold -136.9 ps at FF left to the routed ECO; clk_core registers 313.8 to 528.4 ps at SS on the global routes),8.1,,,-136.9,3,,,
+ci_13bde6f,2026-12-27,13bde6f,.ci/run in a clean clone on three threads beside a detailed routing (8 of 9: the place step found the new test_mode synchronizers' D pins unconstrained; 1106 s),,,,,,,,
+ci_b0bcc60,2026-12-27,b0bcc60,.ci/run in a clean clone on three threads beside a detailed routing (9 of 9 passed; 1161 s),,,,,,,,

@@ -1,0 +1,161 @@
+Clock trees balanced on the routed database
+===========================================
+
+Run clean_d passed the whole sign-off but missed the clock targets that
+scripts/check_targets.tcl measures on its final database: clk_core's skew
+was 154.0 ps against 80, its sinks were clocked 253.5 to 407.4 ps after the
+port against a window of 270 to 350 ps, and clk_xbar's earliest register
+came at 268.7 ps. This record reads where those arrivals came from and
+describes the balance on the routed database that replaces the tree
+stage's estimates as the judge.
+
+Where clean_d's arrivals came from
+----------------------------------
+
+All figures in this section come from one stand-alone read of clean_d's
+final database and extraction at SS, timed as check_targets times them
+(clocks from their ports, no derating, scan enable low).
+
+Late and early arrival on one pin. check_targets takes the latest sink by
+its late arrival and the earliest by its early one. On the same pin the
+early arrival ran 13.1 to 20.4 ps ahead of the late one (1st to 99th
+percentile of the registers, median 17.5 ps). About 4 ps come from the
+controller's multiplexer, whose AO22 arcs depend on the state of its other
+inputs (43.2 ps of late slew at its output against 29.7 ps early), and the
+rest from the clock buffers' pin capacitance range (1.72 to 2.34 fF at a
+BUFx16f input), about 0.5 ps a stage over the 15 stages of a path. The
+window therefore leaves about 62 ps for the late arrivals of a domain.
+
+The groups. Each gated group stayed inside the window on its own, while the
+free registers behind the controller's burst gate spread over 94 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - group
+     - registers
+     - earliest (early)
+     - median (late)
+     - latest (late)
+   * - free registers of clk_core
+     - 3,533
+     - 298.3 ps
+     - 332.2 ps
+     - 392.5 ps
+   * - mirror hold gate
+     - 512
+     - 300.5 ps
+     - 331.6 ps
+     - 376.2 ps
+   * - lookup S1 and S2 gates
+     - 608 each
+     - 280.3 and 273.6 ps
+     - 313.3 and 320.9 ps
+     - 343.0 and 339.2 ps
+   * - the other 14 gates of clk_core
+     - 164 to 608
+     - 291.9 to 323.2 ps
+     - 327.2 to 343.9 ps
+     - 337.7 to 353.6 ps
+   * - clk_xbar
+     - 1,645
+     - 268.7 ps
+     - 296.4 ps
+     - 305.3 ps
+
+The latest register (``u_lookup.s3_destination_q[0]``, 392.5 ps) is
+clocked through the following parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - arrival at its end
+     - its own delay
+   * - port to the burst gate, the gate
+     - 23.8 ps
+     - 23.8 ps
+   * - wire from the gate at the north edge to the multiplexer near the core's centre (71.4 ps of slew at its end)
+     - 42.8 ps
+     - 19.0 ps
+   * - the multiplexer
+     - 76.4 ps
+     - 33.6 ps
+   * - four delay buffers that the tree builder put ahead of the free registers
+     - 149.8 ps
+     - 73.4 ps
+   * - the free tree's root buffers and its first three levels
+     - 231.7 ps
+     - 81.9 ps
+   * - second-level trunk net ``clknet_2_0_0_core_clk_regs`` to the fourth-level buffer (98.3 ps of slew)
+     - 258.9 ps
+     - 27.2 ps
+   * - fourth and fifth levels
+     - 313.9 ps
+     - 55.0 ps
+   * - leaf repeater of the tree stage and its wires
+     - 368.6 ps
+     - 54.7 ps
+   * - leaf buffer and its wire
+     - 392.5 ps
+     - 23.9 ps
+
+The earliest register (``u_lookup.s2_header_q[85]``, 273.6 ps early) went
+through the same controller, three buffers to the S2 gate, the gate, and
+three levels below it. Its last trunk wire, from
+``clkbuf_2_3_0_u_lookup.s2_clk`` to the leaf 80 um away (Manhattan), took
+19.2 ps early on a trunk net of 157 um of wire for its 13 loads.
+
+The router led the trunk nets around the macros. ``clknet_2_0_0_core_clk_regs``
+drives four fourth-level buffers 15 to 27 um away and the repeater of the
+line buffer's low half 24 um away, and was routed with 227 um of wire
+(M4 49.8 um, M5 127.1, M6 46.3) and 75 vias. Its loads saw 86 to 131 ps of
+slew, and the repeater 283.6 ps, after 90.3 ps of wire. The tree stage had
+hung the line buffer's low half on that second-level net 49.7 um from its
+driver, so it was clocked at 407.4 ps, 91 ps after the high half (316.2 ps),
+which hangs on the other second-level net. On placement parasitics the two
+halves were 2.3 ps apart.
+
+The tree stage and check_targets read different scales. Per register, the
+routed late arrival was 38.0 ps earlier than the tree stage's placement
+estimate with a standard deviation of 9.9 ps for clk_core, and 16.6 ps
+earlier than the global routes' estimate with a deviation of 6.3 ps. The
+stage's padding brings the early leaves up to the 90th percentile of its
+own estimate, so it cannot see a branch that the router makes long.
+
+The balance on the routed database
+----------------------------------
+
+flow/clock_balance.tcl runs at the head of the ECO on the detailed-routed
+database (flow/route_eco.tcl), in an openroad process of its own that
+reads the routed database and its extraction with the slow Liberty only
+and times them as check_targets does. It aims every register and macro
+clock pin at 278 to 342 ps (late arrival at most 342, early at least 278),
+8 ps inside the window at both ends for the reroute that follows. Its
+edits are predicted from the routed arrivals at the tree's own pins, a
+moved cell's new wire counted at 0.3 ps a micron, and written as a list of
+database edits (5_3_clock_balance.tcl in the results) that the ECO applies
+before its repairs. In order:
+
+1. Root pads go in at a controller's multiplexer output where a whole domain
+   is early and has room.
+2. The tree builder's delay buffers and the controllers' root pads come out,
+   largest branch first, where the whole branch is later than 327 ps and its
+   earliest sink stays at 278 ps or later.
+3. A clock buffer whose branch is late moves to another net of the same
+   gated group whose driver is within 30 um and that brings the branch
+   nearest 327 ps inside the band, largest branches first. A net takes two
+   moved cells at most, and never one from the branch that moves.
+4. A late leaf loses the tree stage's pad cells above it, nearest first, and
+   then moves as in 3. An early leaf gets pad cells ahead of its buffer.
+5. A macro clock pin outside 282 to 322 ps moves its buffer to a net within
+   45 um that clocks it nearest 288 ps early (the repeater of a long branch
+   comes out), or gets pad cells when no net is in reach.
+
+On clean_d's routed database (5_2_route.odb of that build, with the ECO's
+own extraction) it planned 4 delay buffers out, 40 branch moves, 7 pads
+out, 2 leaf moves, 2 leaves and 2 macros padded, and 4 macro moves, 65
+edits in all, and predicted every sink inside the band but six S1 row
+leaves at up to 343.6 ps.

@@ -14,7 +14,7 @@ eight SRAM macros, built with OpenROAD-flow-scripts and the project's own
 Tcl hooks. The specification is in doc/ (specification, interface,
 integration notes, design review).
 
-This is release 1.0 (doc/release_notes.rst). The level's sign-off passes (run clean_d); the clock tree targets that the project's own script checks are open.
+The level is not signed off. The latest complete build, run clean_d (commit 29f1a89), passes the sign-off command, but its `make signoff` fails on the clock tree targets that scripts/check_targets.tcl measures. Release 1.0 (doc/release_notes.rst) is the earlier run clean_b. The changes since clean_d (Since run clean_d, below) have not yet been through a complete build.
 
 ![Routed layout](runs/selayar_pme_layout.png)
 
@@ -51,7 +51,27 @@ lists (targets_final). In the clone, which has no copy of the locked
 limits beside it, the lock check had nothing to compare (N/A); in this
 checkout it passes (run eco_hold).
 
-The run before it on the same routed database, eco_hold (commit 4802554,
+### Since run clean_d
+
+- The clock controller's capture sequencer is held idle while `test_mode`
+  is low (synchronized to the PLL clock), so its clock output is known from
+  the rise of `test_mode` (design review DR-32). The controller bench on
+  the RTL and on a synthesized netlist passes 2,391 checks, and cuts
+  bursts by `test_mode` in 32 placements.
+- The specification states the rule that the RTL applies to the copy
+  candidate, the reference model checks it, and mutant 27 is caught
+  (runs/mutants.rst): 28 of 30 over all modules.
+- The ECO on the routed database begins with a clock balance that times
+  the routed database as scripts/check_targets.tcl does
+  (flow/clock_balance.tcl, runs/tree_routed.rst). It takes out delay
+  cells, moves late branches to earlier taps, pads early leaves and moves
+  or pads the macros' clock buffers. Hold cells on the global routes are
+  left to that ECO (GRT_ECO_HOLD = 0).
+- Run tree_a, the first build with these changes (this build folder,
+  commits d2b8fec to b0bcc60), reached detailed routing; its results are
+  in runs/tree_routed.rst.
+
+The run before clean_d on the same routed database, eco_hold (commit 4802554,
 before the hold ECO timed the data inputs against clk_scan), ended
 SIGNOFF OPEN on three response port registers that missed hold in shift
 at FF by up to 0.67 ps.
@@ -89,7 +109,7 @@ sign-off at 29f1a89, runs/route_eco.rst).
 |---|---|---|---|
 | cells at first synthesis | about 50,000 | 52,514 (COPY_CHANNELS 8); 52,278 in clean_c | synth_8ch, 46d5bf2 |
 | copy rate | at most 4.0 cycles a line | 3.829 | signoff bench |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 27 of 30 and 19 of 20 caught, survivors 26, 28, 105 (equivalent) and 27 (runs/mutants.rst) | signoff coverage; signoff mutants on the tree of a6da68d (run mutants_a6da68d) |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both over their bars (3 of 3 and 2 of 2 items); 28 of 30 and 19 of 20 caught, survivors 26, 28 and 105, equivalent (runs/mutants.rst) | signoff coverage; signoff mutants on the working tree of 278648e (run mutants_278648e) |
 | setup | 0 ps at SS | +14.8 ps at SS (+134.4 at TT, +188.7 at FF; shift +315.3 at SS); -64.4 ps before the threshold swaps | signoff slack |
 | hold | 0 ps at SS and FF | +4.5 ps at FF (shift), +5.5 ps at FF in func and capture, +10.9 at TT, +14.3 at SS; -16.0 ps at FF before the delay cells | signoff slack |
 | global route overflow | 0 | 0 | clean_d, global route |
@@ -117,7 +137,7 @@ and mode (SIGNOFF PASS, run clean_d), slew, the sign-off's clock checks,
 the port register window, the scan shift of every chain on the final
 netlist, the figure record (written by run clean_d's sign-off), the
 hand-off views with `make handoff` (written from run clean_d), and CI
-(9 of 9 on ee4e8d2).
+(9 of 9 on b0bcc60).
 
 Open (signoff/pending):
 - Clock tree (targets_final): clk_core skew 154.0 ps against 80 and
@@ -140,21 +160,21 @@ Open (signoff/pending):
   that the stage did not change, which the final report's ECOs recover.
   The hold ECO of the final report routes only the nets that it changes,
   with the wired nets' guides and the non-default rule held off
-  (runs/route_eco.rst); the earlier stage has not been tried that way.
+  (runs/route_eco.rst). The earlier stage can now do the same
+  (ROUTE_ECO_REROUTE = changed, with the routing steps shared in
+  flow/eco_routes.tcl), but that mode has not been run at its scale.
+- No release run yet: one `make signoff` of the release commit in a clean
+  clone with the locked limits beside it.
 - `make signoff` in run clean_d ran in a clean clone, but in two steps
   and at two commits: `make route` at c5071a5 (stopped once and resumed),
   then `make signoff` at 29f1a89 after the clone was brought there (the
   flow files up to the routed-database ECO are the same at both). The
   target itself fails, on scripts/check_targets.tcl (clock tree, above).
-- Mutant 27 survives. It holds channel 2's first-pass reads behind a
-  mirror write of the same page, and the RTL already holds every channel's
-  first-pass read while such a write is in S3, a rule that the
-  specification states only for re-copy reads. No check can separate the
-  mutant from the design until the specification gives the first-pass
-  rule (runs/mutants.rst).
-- The Icarus run of the clock controller bench on the final netlist fails
-  one check, an unknown clock output from 28 to 32 ns after power-up
-  (runs/exit_criteria.rst).
+- The Icarus run of the clock controller bench on run clean_d's final
+  netlist fails one check, an unknown clock output from 28 to 32 ns after
+  power-up (runs/exit_criteria.rst). The RTL now holds the sequencer idle
+  while `test_mode` is low, and the bench passes on a synthesized netlist
+  of it; no final netlist of it has been built through the flow yet.
 - The size rule sets COPY_CHANNELS to 8, the value nearest 50,000 cells
   (66,824 at 16). The workload therefore migrates 8 pages at a time, not
   the 16 that the exit criterion names (runs/first_synthesis.rst).
@@ -187,7 +207,11 @@ matches nothing, an illegal macro or an unconnected supply). Then come the
 floorplan check on the placed database and once on a damaged copy, the pin
 order check on the placed database and once with two bus pins exchanged,
 and `signoff run --early` on the placed database. Its last line counts the
-steps passed and failed. On ee4e8d2 it passed 9 of 9 in 30 minutes on
+steps passed and failed. On b0bcc60 it passed 9 of 9 in 1,161 s on three
+threads in a clean clone beside a detailed routing on twelve (run
+ci_b0bcc60); the run before it, on 13bde6f, failed the place step on two
+unconstrained endpoints, the D pins of the controllers' new test_mode
+synchronizers. On ee4e8d2 it passed 9 of 9 in 30 minutes on
 three threads beside a routing on twelve (1,777 s, run ci_ee4e8d2). On
 commit 7dff4f8 it passed 9 of 9 in 15 minutes
 (900 s) in a clean clone on eight threads, beside a tree stage on twelve
