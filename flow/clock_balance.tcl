@@ -558,6 +558,12 @@ dict for {net_name entries} $sinks {
     set best [best_tap [clock_group [$block findNet $net_name]] $x $y "" \
       [expr { $macro_wanted_early + ($late - $early) }] $band_low [expr { $band_high - 20.0 }] \
       $offset_late $offset_early $macro_reach]
+    if { $best == "" && $late > $band_high - 20.0 } {
+      # a late macro with no tap in reach takes the best within twice the reach
+      set best [best_tap [clock_group [$block findNet $net_name]] $x $y "" \
+        [expr { $macro_wanted_early + ($late - $early) }] $band_low [expr { $band_high - 20.0 }] \
+        $offset_late $offset_early [expr { 2.0 * $macro_reach }]]
+    }
     if { $best == "" && $early < $band_low } {
       # no tap in reach: pad cells ahead of the macro's buffer
       set pads 0
