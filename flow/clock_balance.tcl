@@ -67,10 +67,18 @@ proc net_loads_of { net } {
   }
   return $loads
 }
+# a clock cell's input: a buffer's A, a clock gate's CLK
+proc clock_input { inst } {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 # arrival at a cell's input after the branch moves above it
 proc input_time { inst side } {
   upvar #0 inst_shift inst_shift
-  set pin [pin_name [$inst findITerm A]]
+  set pin [pin_name [clock_input $inst]]
   set time [expr { $side == "late" ? [late $pin] : [early $pin] }]
   if { [dict exists $inst_shift [$inst getName]] } {
     set time [expr { $time + [lindex [dict get $inst_shift [$inst getName]] [expr { $side == "late" ? 0 : 1 }]] }]
@@ -288,9 +296,16 @@ dict for {net_name entries} $sinks {
 set inst_shift [dict create]
 set excluded [dict create]
 set branches {}
+# The functional clock gates head branches too, so that a whole gated group
+# can move to an earlier net of the tree above its gate (run balance_d: the
+# S1 row group, 164 registers behind one gate, stayed 5 ps over the window
+# with no tap inside its own tree). The controllers' burst gates are the
+# roots of their domains and stay.
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
-  if { ![regexp {^BUF} [[$inst getMaster] getName]] || [regexp {^(clkbuf_macro_|clkleaf_pad_)} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^ICG} $master] && ![regexp {^u_occ_} [$inst getName]] && $output != "NULL" && [$output getNet] != "NULL" } {
+  } elseif { ![regexp {^BUF} $master] || [regexp {^(clkbuf_macro_|clkleaf_pad_)} [$inst getName]]
        || $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
     continue
   }
@@ -367,20 +382,15 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
   if { $branch_late <= $band_high } {
     continue
   }
-  set input [pin_name [$inst findITerm A]]
-  set input_late [late $input]
-  set input_early [early $input]
-  if { [dict exists $inst_shift [$inst getName]] } {
-    lassign [dict get $inst_shift [$inst getName]] shift_late shift_early
-    set input_late [expr { $input_late + $shift_late }]
-    set input_early [expr { $input_early + $shift_early }]
-  }
+  set input_late [input_time $inst late]
+  set input_early [input_time $inst early]
   set excluded [dict create [$inst getName] 1]
   foreach buffer $buffers {
     dict set excluded $buffer 1
   }
   lassign [location $inst] x y
-  set best [best_tap [clock_group [[$inst findITerm A] getNet]] $x $y [[[$inst findITerm A] getNet] getName] \
+  set input_iterm [clock_input $inst]
+  set best [best_tap [clock_group [$input_iterm getNet]] $x $y [[$input_iterm getNet] getName] \
     [expr { $band_high - 15.0 }] $band_low $band_high \
     [expr { $branch_late - $input_late }] [expr { $branch_early - $input_early }] $leaf_reach]
   set excluded [dict create]
@@ -390,7 +400,7 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
   lassign $best - tap new_late new_early
   set delta_late [expr { $new_late - $branch_late }]
   set delta_early [expr { $new_early - $branch_early }]
-  edit [list clock_move_input [$inst getName] A $tap]
+  edit [list clock_move_input [$inst getName] [[$input_iterm getMTerm] getName] $tap]
   dict incr tap_use $tap
   incr branch_moves
   shift_branch $inst $buffers $pins $delta_late $delta_early
