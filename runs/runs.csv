@@ -83,3 +83,4 @@ tree_a_cts,2026-12-27,d2b8fec,tree stage on the placement of the new controller 
 tree_a_grt,2026-12-27,13bde6f,global routing of tree_a and the global-route ECO without hold cells (overflow 3; setup +8.1 ps at SS; hold -136.9 ps at FF left to the routed ECO; clk_core registers 313.8 to 528.4 ps at SS on the global routes),8.1,,,-136.9,3,,,
 ci_13bde6f,2026-12-27,13bde6f,.ci/run in a clean clone on three threads beside a detailed routing (8 of 9: the place step found the new test_mode synchronizers' D pins unconstrained; 1106 s),,,,,,,,
 ci_b0bcc60,2026-12-27,b0bcc60,.ci/run in a clean clone on three threads beside a detailed routing (9 of 9 passed; 1161 s),,,,,,,,
+balance_d,2026-12-27,159c529,ECO ahead of the fill cells with the routed clock balance on a copy of run clean_d's routed database (65 clock edits; 850 hold buffers; 11957 nets rerouted in 2123 s to 0 violations; check_targets on its result: clk_core skew 82.9 ps and insertion 272.4 to 355.2 ps; clk_xbar 292.7 to 330.3 ps; port registers +22.7 ps),-24.4,,,9.8,,0,,68984

@@ -159,3 +159,58 @@ own extraction) it planned 4 delay buffers out, 40 branch moves, 7 pads
 out, 2 leaf moves, 2 leaves and 2 macros padded, and 4 macro moves, 65
 edits in all, and predicted every sink inside the band but six S1 row
 leaves at up to 343.6 ps.
+
+Run balance_d: the ECO ahead of the fill cells on clean_d's routed database
+---------------------------------------------------------------------------
+
+Run balance_d ran the stage that holds the ECO on the routed database
+(``do-5_3_fillcell`` of the flow, commit 159c529, fourteen threads) on a
+copy of run clean_d's routed database, so that the balance could be judged
+on a routing while this build's own routing (run tree_a) was not yet
+done. The balance planned the 65 edits given above. The ECO then moved one
+port register, inserted 794 and then 56 hold buffers (1,017 endpoints),
+and routed the whole block again: 11,957 nets, 2,123 s, 0 violations.
+The final stages (threshold swaps and the hold ECO) were not run on it.
+
+scripts/check_targets.tcl on its result (5_3_fillcell.odb) with that
+database's own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - run clean_d (final database)
+     - run balance_d
+   * - clk_core skew
+     - 154.0 ps
+     - 82.9 ps (limit 80)
+   * - clk_core insertion, SS
+     - 253.5 to 407.4 ps
+     - 272.4 to 355.2 ps, mean 318.6
+   * - clk_core macro clock pins, SS
+     - 253.5 to 407.4 ps
+     - 275.1 to 318.5 ps
+   * - clk_xbar skew
+     - 36.5 ps
+     - 37.6 ps
+   * - clk_xbar insertion, SS
+     - 268.7 to 305.3 ps
+     - 292.7 to 330.3 ps, mean 320.1
+   * - port registers, worst offset from the mean
+     - +24.7 ps
+     - +22.7 ps
+   * - clk_core and clk_xbar, FF, earliest to latest sink
+     - 169.5 to 296.9 ps and 166.8 to 190.2 ps
+     - 183.9 to 238.5 ps and 180.5 to 203.5 ps
+
+Every macro, every port register and clk_xbar came inside, and clk_core's
+registers came to 1st to 99th percentile 296.2 to 345.6 ps (median
+318.7). The latest were 95 registers of the lookup's S1 row group and 32
+of its S3 group, up to 355.2 ps. The plan had left six S1 row leaves at up
+to 343.6 ps, since that group's gate had no tap in reach inside its own
+tree, and the reroute added about 12 ps to them. The balance now moves the
+functional clock gates as branch heads too, and on clean_d's routed
+database its plan then moves the S1 row and merge gates to earlier nets of
+the tree above them and leaves no sink outside the band (45 edits, commit
+082a639).
