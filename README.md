@@ -67,9 +67,17 @@ checkout it passes (run eco_hold).
   cells, moves late branches to earlier taps, pads early leaves and moves
   or pads the macros' clock buffers. Hold cells on the global routes are
   left to that ECO (GRT_ECO_HOLD = 0).
-- Run tree_a, the first build with these changes (this build folder,
-  commits d2b8fec to b0bcc60), reached detailed routing; its results are
-  in runs/tree_routed.rst.
+- Run balance_d ran that ECO on a copy of clean_d's routed database
+  (commit 159c529). On its result scripts/check_targets.tcl reads clk_core
+  at 272.4 to 355.2 ps with 82.9 ps of skew (clean_d: 253.5 to 407.4 ps,
+  154.0 ps), and clk_xbar (292.7 to 330.3 ps), every macro clock pin and
+  every port register inside their limits (runs/tree_routed.rst). The
+  lookup's S1 row group stayed late; the balance now also moves clock
+  gates (082a639), which is not yet measured.
+- Run tree_a, the first build of the new controller RTL through these
+  stages (this build folder), was stopped in detailed routing, which had
+  spent over 40 minutes in one pass on a last violation; detailed routing
+  now stops after 40 passes.
 
 The run before clean_d on the same routed database, eco_hold (commit 4802554,
 before the hold ECO timed the data inputs against clk_scan), ended
