@@ -84,3 +84,4 @@ tree_a_grt,2026-12-27,13bde6f,global routing of tree_a and the global-route ECO 
 ci_13bde6f,2026-12-27,13bde6f,.ci/run in a clean clone on three threads beside a detailed routing (8 of 9: the place step found the new test_mode synchronizers' D pins unconstrained; 1106 s),,,,,,,,
 ci_b0bcc60,2026-12-27,b0bcc60,.ci/run in a clean clone on three threads beside a detailed routing (9 of 9 passed; 1161 s),,,,,,,,
 balance_d,2026-12-27,159c529,ECO ahead of the fill cells with the routed clock balance on a copy of run clean_d's routed database (65 clock edits; 850 hold buffers; 11957 nets rerouted in 2123 s to 0 violations; check_targets on its result: clk_core skew 82.9 ps and insertion 272.4 to 355.2 ps; clk_xbar 292.7 to 330.3 ps; port registers +22.7 ps),-24.4,,,9.8,,0,,68984
+balance_d2,2026-12-27,082a639,as balance_d with the clock gates moved as branch heads (45 clock edits; 815 hold buffers; 11328 nets rerouted in 2026 s to 0 violations; check_targets: clk_core skew 118.9 ps and insertion 270.3 to 389.2 ps; port registers +70.0 ps; clk_xbar 293.4 to 330.1 ps),,,,,,0,,68934

@@ -214,3 +214,46 @@ functional clock gates as branch heads too, and on clean_d's routed
 database its plan then moves the S1 row and merge gates to earlier nets of
 the tree above them and leaves no sink outside the band (45 edits, commit
 082a639).
+
+Run balance_d2: the same with the clock gate moves
+--------------------------------------------------
+
+Run balance_d2 repeated balance_d at commit 082a639 (45 clock edits, the
+S1 row and merge gates among them; 815 hold buffers; 11,328 nets routed
+again in 2,026 s to 0 violations). check_targets on its result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run balance_d
+     - run balance_d2
+   * - clk_core skew
+     - 82.9 ps
+     - 118.9 ps
+   * - clk_core insertion, SS
+     - 272.4 to 355.2 ps
+     - 270.3 to 389.2 ps (1st to 99th percentile 296.1 to 373.9)
+   * - macro clock pins, SS
+     - 275.1 to 318.5 ps
+     - 275.4 to 316.8 ps
+   * - clk_xbar insertion, SS
+     - 292.7 to 330.3 ps
+     - 293.4 to 330.1 ps
+   * - port registers
+     - +22.7 ps
+     - +70.0 ps (two ingress registers)
+
+The S1 row and S3 groups came inside, but 142 free registers did not. In
+both runs the balance moved the line buffer's low half onto
+``clknet_5_2__leaf_core_clk_regs``, 45 to 90 um from the macro, and the
+branch ``clkbuf_5_2__f_core_clk_regs`` onto a second-level net. In
+balance_d2 the router led that net around the macros: the wire from its
+driver to ``clkleaf_repeater_1`` took 65.6 ps with 208.4 ps of slew, so
+every leaf below it, the two ingress port registers among them, was
+clocked about 35 ps later than planned. A macro buffer moved onto a tree
+net puts its long wire on that net, which delays the net's other loads as
+well. The next change is therefore a repeater of its own at the tap for a
+macro buffer moved more than 30 um, so that the long wire hangs only on
+the macro's branch, before this build's own routing is balanced.

@@ -72,8 +72,10 @@ checkout it passes (run eco_hold).
   at 272.4 to 355.2 ps with 82.9 ps of skew (clean_d: 253.5 to 407.4 ps,
   154.0 ps), and clk_xbar (292.7 to 330.3 ps), every macro clock pin and
   every port register inside their limits (runs/tree_routed.rst). The
-  lookup's S1 row group stayed late; the balance now also moves clock
-  gates (082a639), which is not yet measured.
+  lookup's S1 row group stayed late. With clock gates moved as well
+  (082a639, run balance_d2) that group came inside, but a macro buffer
+  moved onto a tree net gave that net a long route and 142 free registers
+  and two port registers came late (clk_core 270.3 to 389.2 ps).
 - Run tree_a, the first build of the new controller RTL through these
   stages (this build folder), was stopped in detailed routing, which had
   spent over 40 minutes in one pass on a last violation; detailed routing
