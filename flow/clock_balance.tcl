@@ -547,7 +547,16 @@ dict for {net_name entries} $sinks {
 # Each macro buffer moves to the tap nearest the wanted arrival, at the low
 # end of the band, so that the macro inputs keep some hold from the skew;
 # the repeater of a long branch goes with the move.
+# A macro buffer moved more than 30 um gets a repeater of its own at the
+# tap, so that the long wire hangs only on the macro's branch: in run
+# balance_d2 a macro buffer moved onto a tree net 45 to 90 um away gave that
+# net a route around the macros and clocked its other leaves 35 ps late.
+# Every candidate is timed with the repeater's delay, a BUFx12 at SS.
 set macro_wanted_early [expr { $band_low + 10.0 }]
+set macro_repeater_limit 30.0
+set macro_repeater_late 18.0
+set macro_repeater_early 17.0
+set macro_repeater_count 0
 dict for {net_name entries} $sinks {
   foreach entry $entries {
     lassign $entry name clock - - macro
@@ -562,8 +571,8 @@ dict for {net_name entries} $sinks {
     set buffer [[[$block findNet $net_name] getFirstOutput] getInst]
     set buffer_input [pin_name [$buffer findITerm A]]
     set above [driver_of [[$buffer findITerm A] getNet]]
-    set offset_late [expr { $late - [input_time $buffer late] }]
-    set offset_early [expr { $early - [input_time $buffer early] }]
+    set offset_late [expr { $late - [input_time $buffer late] + $macro_repeater_late }]
+    set offset_early [expr { $early - [input_time $buffer early] + $macro_repeater_early }]
     lassign [location $buffer] x y
     set best [best_tap [clock_group [$block findNet $net_name]] $x $y "" \
       [expr { $macro_wanted_early + ($late - $early) }] $band_low [expr { $band_high - 20.0 }] \
@@ -606,6 +615,13 @@ dict for {net_name entries} $sinks {
     dict incr tap_use $tap
     if { $above != "" && [regexp {^clkbuf_macro_\d+_repeater$} [$above getName]] } {
       edit [list clock_remove_cell [$above getName]]
+    }
+    set tap_driver [[[$block findNet $tap] getFirstOutput] getInst]
+    lassign [location $tap_driver] tap_x tap_y
+    if { abs($tap_x - $x) + abs($tap_y - $y) > $macro_repeater_limit } {
+      edit [list clock_insert_before [list [pin_name [$buffer findITerm A]]] BUFx12_ASAP7_75t_SL \
+        clkbal_macro_$macro_repeater_count $tap_x $tap_y]
+      incr macro_repeater_count
     }
     puts [format "clock_balance: %s from %.1f-%.1f to %.1f-%.1f ps on %s" $name $early $late $new_early $new_late $tap]
   }

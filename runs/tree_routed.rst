@@ -254,6 +254,10 @@ driver to ``clkleaf_repeater_1`` took 65.6 ps with 208.4 ps of slew, so
 every leaf below it, the two ingress port registers among them, was
 clocked about 35 ps later than planned. A macro buffer moved onto a tree
 net puts its long wire on that net, which delays the net's other loads as
-well. The next change is therefore a repeater of its own at the tap for a
-macro buffer moved more than 30 um, so that the long wire hangs only on
-the macro's branch, before this build's own routing is balanced.
+well. A macro buffer moved more than 30 um now gets a repeater of its own
+at the tap, so that the long wire hangs only on the macro's branch, and
+every macro candidate is timed with that repeater's delay. On clean_d's
+routed database the plan then puts the line buffer's low half on
+``delaynet_5_clk_core`` behind one repeater and pads the descriptor SRAM
+instead of moving it (44 edits, replayed on that database without error).
+That plan has not been routed.
