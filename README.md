@@ -75,7 +75,9 @@ checkout it passes (run eco_hold).
   lookup's S1 row group stayed late. With clock gates moved as well
   (082a639, run balance_d2) that group came inside, but a macro buffer
   moved onto a tree net gave that net a long route and 142 free registers
-  and two port registers came late (clk_core 270.3 to 389.2 ps).
+  and two port registers came late (clk_core 270.3 to 389.2 ps). A macro
+  buffer moved that far now gets a repeater of its own at the tap
+  (8e5bbdd), which has not yet been routed.
 - Run tree_a, the first build of the new controller RTL through these
   stages (this build folder), was stopped in detailed routing, which had
   spent over 40 minutes in one pass on a last violation; detailed routing
