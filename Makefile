@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) COPY_CHANNELS=$(COPY_CHANNELS)
 
-.PHONY: all synth floorplan place cts route final signoff test ci ci-place handoff clean
+.PHONY: all synth floorplan place cts route final signoff tag-path hold-cells test ci ci-place handoff clean
 
 all: final
 
@@ -127,7 +127,19 @@ signoff: final
 	python3 scripts/scan_shift_sim.py $(RESULTS_DIR)/6_final.odb --work $(CURDIR)/build/scan_sim_final || status=1; \
 	TARGET_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	tests/run_four_state.sh || status=1; \
+	$(MAKE) --no-print-directory tag-path || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
 	exit $$status
+
+# setup of the tag SRAM's read and compare at SS on the final database
+# (a report; it fails only when it cannot be made)
+tag-path:
+	TAG_ODB=$(RESULTS_DIR)/6_final.odb TAG_SPEF=$(RESULTS_DIR)/6_final.spef \
+	  openroad -exit -no_init flow/tag_path.tcl
+
+# hold cells of the final database by kind (a report, as above)
+hold-cells:
+	HOLD_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -no_init flow/hold_cells.tcl
 
 -include model/model.mk
 

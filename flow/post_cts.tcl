@@ -217,18 +217,25 @@ foreach inst [$block getInsts] {
 }
 # A branch of clean_b ran 58 um from its driver to a macro's buffer and
 # broke the slew limit at that buffer's input (410.7 ps at SS), so a branch
-# over 30 um gets a repeater half way. The repeaters go in once every macro
-# has its net: made inside the loop above, by insert_buffer or in the
-# database, they left the estimator inconsistent at the next macro's trial
-# (EST-0104).
+# over 30 um gets a repeater. The repeater stands 4 um from the tree net's
+# driver, so that the long wire hangs on a net of its own: with it half
+# way, clean_d's second-level trunk net carried a 24 um leg to it, was
+# routed with 227 um of wire around the macros, and clocked the line
+# buffer's low half 91 ps after its high half (runs/tree_routed.rst). The
+# routed clock balance gives a moved macro buffer its repeater at the tap
+# for the same reason. The repeaters go in once every macro has its net:
+# made inside the loop above, by insert_buffer or in the database, they
+# left the estimator inconsistent at the next macro's trial (EST-0104).
 foreach branch $macro_branches {
   lassign $branch macro_buffer chosen distance
   set buffer_input [$macro_buffer findITerm A]
   lassign [[$chosen getFirstOutput] getAvgXY] - driver_x driver_y
   lassign [$buffer_input getAvgXY] - buffer_x buffer_y
+  set share [expr { 4.0 / [ord::dbu_to_microns $distance] }]
   clock_cell_before [list $buffer_input] $macro_clock_cell [$macro_buffer getName]_repeater \
-    [expr { ($driver_x + $buffer_x) / 2 }] [expr { ($driver_y + $buffer_y) / 2 }]
-  puts [format "post_cts: repeater half way along the %.1f um branch to [$macro_buffer getName]" \
+    [expr { round($driver_x + $share * ($buffer_x - $driver_x)) }] \
+    [expr { round($driver_y + $share * ($buffer_y - $driver_y)) }]
+  puts [format "post_cts: repeater 4 um from the tap of the %.1f um branch to [$macro_buffer getName]" \
     [ord::dbu_to_microns $distance]]
 }
 unset_case_analysis [get_ports test_scan_enable]
