@@ -23,11 +23,14 @@ sta::worst_slack_cmd max
 
 # band
 # Each register and macro clock pin must be clocked 270 to 350 ps after its
-# port. The band keeps 8 ps inside both ends for the reroute that follows:
-# the latest register by its late arrival, the earliest by its early one,
-# which runs 13 to 20 ps ahead of the late one on the same pin (run clean_d).
+# port. The band keeps 8 ps inside the low end and 12 ps inside the high end
+# for the reroute that follows: the latest register by its late arrival,
+# the earliest by its early one, which runs 13 to 20 ps ahead of the late
+# one on the same pin (run clean_d). In run balance_d3, with 8 ps at the
+# high end, the reroute took five leaves that the plan had put at 342 ps or
+# less up to 350.7 ps, while the earliest register stayed at 286.7 ps.
 set band_low 278.0
-set band_high 342.0
+set band_high 338.0
 # A moved cell joins a tap within these distances. The macros sit at the
 # core's edges, where the nearest tree buffers were 40 to 58 um away at the
 # tree stage (run clean_d).
@@ -216,8 +219,11 @@ set tap_use [dict create]
 
 # best tap near a cell for a wanted arrival at its input
 # each candidate's arrival is its driver's plus a wire of the Manhattan
-# distance; a net takes two moved cells at most
-proc best_tap { group x y own_net wanted_late lowest_early highest_late offset_late offset_early reach } {
+# distance; a net takes two moved cells at most. A candidate farther than
+# far_limit also gets the far_late and far_early delays, which the macros
+# use for the repeater that such a move brings.
+proc best_tap { group x y own_net wanted_late lowest_early highest_late offset_late offset_early reach
+                { far_limit "" } { far_late 0.0 } { far_early 0.0 } } {
   upvar #0 taps taps tap_use tap_use wire_delay_per_micron per_micron
   set best ""
   if { ![dict exists $taps $group] } {
@@ -241,6 +247,10 @@ proc best_tap { group x y own_net wanted_late lowest_early highest_late offset_l
     }
     set new_late [expr { $tap_late + $per_micron * $distance + $offset_late }]
     set new_early [expr { $tap_early + $per_micron * $distance + $offset_early }]
+    if { $far_limit != "" && $distance > $far_limit } {
+      set new_late [expr { $new_late + $far_late }]
+      set new_early [expr { $new_early + $far_early }]
+    }
     if { $new_late > $highest_late || $new_early < $lowest_early } {
       continue
     }
@@ -551,7 +561,9 @@ dict for {net_name entries} $sinks {
 # tap, so that the long wire hangs only on the macro's branch: in run
 # balance_d2 a macro buffer moved onto a tree net 45 to 90 um away gave that
 # net a route around the macros and clocked its other leaves 35 ps late.
-# Every candidate is timed with the repeater's delay, a BUFx12 at SS.
+# A candidate beyond 30 um is timed with the repeater's delay, a BUFx12 at
+# SS; in run balance_d3 every candidate was, and a macro moved 30 um or less,
+# which gets no repeater, came 28 ps earlier than predicted (255.4 ps).
 set macro_wanted_early [expr { $band_low + 10.0 }]
 set macro_repeater_limit 30.0
 set macro_repeater_late 18.0
@@ -571,17 +583,18 @@ dict for {net_name entries} $sinks {
     set buffer [[[$block findNet $net_name] getFirstOutput] getInst]
     set buffer_input [pin_name [$buffer findITerm A]]
     set above [driver_of [[$buffer findITerm A] getNet]]
-    set offset_late [expr { $late - [input_time $buffer late] + $macro_repeater_late }]
-    set offset_early [expr { $early - [input_time $buffer early] + $macro_repeater_early }]
+    set offset_late [expr { $late - [input_time $buffer late] }]
+    set offset_early [expr { $early - [input_time $buffer early] }]
     lassign [location $buffer] x y
     set best [best_tap [clock_group [$block findNet $net_name]] $x $y "" \
       [expr { $macro_wanted_early + ($late - $early) }] $band_low [expr { $band_high - 20.0 }] \
-      $offset_late $offset_early $macro_reach]
+      $offset_late $offset_early $macro_reach $macro_repeater_limit $macro_repeater_late $macro_repeater_early]
     if { $best == "" && $late > $band_high - 20.0 } {
       # a late macro with no tap in reach takes the best within twice the reach
       set best [best_tap [clock_group [$block findNet $net_name]] $x $y "" \
         [expr { $macro_wanted_early + ($late - $early) }] $band_low [expr { $band_high - 20.0 }] \
-        $offset_late $offset_early [expr { 2.0 * $macro_reach }]]
+        $offset_late $offset_early [expr { 2.0 * $macro_reach }] \
+        $macro_repeater_limit $macro_repeater_late $macro_repeater_early]
     }
     if { $best == "" && $early < $band_low } {
       # no tap in reach: pad cells ahead of the macro's buffer

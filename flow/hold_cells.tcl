@@ -72,6 +72,7 @@ foreach kind $kinds {
   set chains($kind) 0
 }
 set counted 0
+set macro_cells [dict create]
 foreach head $heads {
   # down the tree of hold cells from the head
   set members {}
@@ -117,6 +118,9 @@ foreach head $heads {
   set macro 0
   foreach iterm $sinks {
     if { [[[$iterm getInst] getMaster] isBlock] } {
+      if { !$macro } {
+        dict incr macro_cells [[$iterm getInst] getName] [llength $members]
+      }
       set macro 1
     }
     if { [[$iterm getMTerm] getName] != "SI" } {
@@ -146,4 +150,8 @@ if { $counted != $total } {
 puts [format "hold_cells: %d hold cells in %d chains" $total [llength $heads]]
 foreach kind $kinds {
   puts [format "hold_cells: %-12s %6d cells in %5d chains" $kind $cells($kind) $chains($kind)]
+}
+# the macro input cells by SRAM, each chain under the first SRAM it feeds
+dict for {name count} $macro_cells {
+  puts [format "hold_cells: macro input %-32s %5d cells" $name $count]
 }
