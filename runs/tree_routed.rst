@@ -261,3 +261,87 @@ routed database the plan then puts the line buffer's low half on
 ``delaynet_5_clk_core`` behind one repeater and pads the descriptor SRAM
 instead of moving it (44 edits, replayed on that database without error).
 That plan has not been routed.
+
+Run balance_d3: the macro repeater
+----------------------------------
+
+Run balance_d3 repeated balance_d at commit c0e782f, with a macro buffer
+moved more than 30 um given a repeater of its own at the tap (44 clock
+edits: 4 delay cells out, 26 branch moves, 1 leaf pad out, 2 leaves moved,
+2 leaves padded, the line buffer's low half and the mirror's high half
+moved, three macros padded; 849 hold buffers; 11,616 nets routed again in
+2,168 s to 0 violations; fourteen threads). check_targets on its result
+(5_3_fillcell.odb with its own extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run balance_d
+     - run balance_d3
+   * - clk_core skew
+     - 82.9 ps
+     - 95.3 ps (limit 80)
+   * - clk_core insertion, SS
+     - 272.4 to 355.2 ps
+     - 255.4 to 350.7 ps, mean 317.5
+   * - clk_core registers, SS
+     - 286.1 to 355.2 ps, 214 after 342 ps
+     - 286.7 to 350.7 ps (1st to 99th percentile 296.2 to 339.7), 38 after 342 ps and 5 after 350 ps
+   * - macro clock pins, SS (early to late)
+     - 275.1 to 318.5 ps
+     - 255.4 to 318.5 ps; the mirror's high half 255.4 to 268.2 ps, the line buffer's low half 289.8 to 302.5 ps
+   * - clk_xbar insertion, SS
+     - 292.7 to 330.3 ps
+     - 292.9 to 330.5 ps
+   * - port registers
+     - +22.7 ps
+     - +24.8 ps
+
+The repeater took the line buffer's low half from 395.3 to 409.1 ps on
+the routed database to 289.8 to 302.5 ps, and no tree net was lengthened.
+Two causes remain, both in the plan:
+
+- The mirror's high half moved onto ``clknet_4_7_0_core_clk_regs``, less
+  than 30 um from its buffer, so no repeater went in, but the plan had
+  timed every macro candidate with the repeater's delay (18 ps late, 17
+  early). It came 28 ps earlier than predicted (255.4 against 283.2 ps
+  early). A macro candidate now counts the repeater only beyond 30 um
+  (commit a9024c7); on clean_d's routed database the plan then moves the
+  mirror's high half onto ``clknet_5_14__leaf_core_clk_regs`` at a
+  predicted 284.0 to 296.9 ps.
+- The reroute took five leaves (38 registers, 24 of them behind the
+  mirror's hold gate) from at most 342 ps in the plan to up to 350.7 ps.
+  The band's high end is now 338 ps (commit a9024c7). On clean_d's routed
+  database the plan then has 86 edits (31 branch moves, 39 early leaves
+  padded with one cell each) and leaves one S3 leaf at up to 340.1 ps.
+
+The tag SRAM's one-cycle read and compare (flow/tag_path.tcl, worst setup
+at SS on each database and its own extraction, before the final stages):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - out of the tag SRAM
+     - into the tag SRAM
+   * - clean_d, final database
+     - +131.2 ps (tag SRAM clocked at 299.1 ps late)
+     - +177.6 ps
+   * - balance_d
+     - +83.2 ps (344.2 ps)
+     - +248.6 ps
+   * - balance_d2
+     - +62.7 ps (346.0 ps)
+     - +217.6 ps
+   * - balance_d3
+     - +70.0 ps (349.1 ps)
+     - +270.2 ps
+
+The clock arrival in brackets is the tag SRAM's launch clock as that report
+times it (the flow's constraints with their derating), which is not
+check_targets' figure. Each balance moved the tag SRAM later, toward the
+window, and took 48 to 68 ps from the read and compare, which kept at
+least +62.7 ps.
