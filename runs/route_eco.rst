@@ -873,3 +873,47 @@ skew (154.0 ps), clk_core insertion (253.5 to 407.4 ps) and clk_xbar
 insertion (268.7 to 305.3 ps) with port registers (worst +24.7 ps), SLVT
 share (8.7%, 6,001 of 68,896 cells) and chains passing, and the
 four-state run passed (14 of 14); so the target exited with an error.
+
+Run balance_d4: changed-net routing at the ECO's scale
+------------------------------------------------------
+
+Run balance_d4 ran the stage at commit a9024c7 on a copy of run clean_d's
+routed database as balance_d3 did, with ROUTE_ECO_REROUTE = changed and
+ten threads: the 11,130 nets of the changed cells, their row neighbours,
+the nets crossing them and the nets whose guides the incremental global
+routing moved were routed, and the 60,549 other wired nets were held
+without guides (the non-default rule taken off 56 of them). The clock
+balance planned 86 edits, and the repairs added 849 hold buffers as in
+balance_d3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - detailed routing
+     - run balance_d3 (whole reroute)
+     - run balance_d4 (changed nets)
+   * - nets routed
+     - 11,616 listed, every signal net rerouted
+     - 11,130
+   * - first pass
+     - whole block
+     - 42,909 violations, about 8 minutes
+   * - second pass
+     -
+     - 2,522 violations, 8 minutes
+   * - end
+     - 0 violations after 2,168 s
+     - stopped in the third pass with DRT-1231 (pin
+       ``u_ingress.skid_data_q[474]$_DFF_P_/D`` without an access point,
+       on a net that the stage had not changed), 29 minutes into the stage
+
+The router's first passes cover the whole block whatever the number of
+nets to route, so at 11,000 changed nets they take as long as those of a
+whole reroute, and the held wires then block the pin access of unchanged
+neighbours. The hold ECO of the final report, with 33 cells and 317 nets,
+is far below that scale. The stage therefore keeps the whole reroute
+(ROUTE_ECO_REROUTE = full), and its loss of setup on nets that it did not
+change stays with the final report's threshold swaps. The retry that
+destroys the stopped pin's nets and routes again was not tried, since
+each retry would cost another pass over the whole block.
