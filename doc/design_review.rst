@@ -131,8 +131,8 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-23
      - The tree stage hangs each macro clock pin on the tree net that times it nearest a target ahead of the registers. On clean_d's routes the line buffer's low half, on a second-level trunk net 49.7 um away, was clocked at 407.4 ps and the tag SRAM at 253.5 ps, both outside the 270 to 350 ps window that counts every sink.
      - serious
-     - The macros aim 45 ps ahead of their tree's median instead of 60, and the routed clock balance moves each macro buffer that is outside the band to a tap within 45 um, or pads it.
-     - scripts/check_targets.tcl on the final database, runs/tree_routed.rst
+     - The macros aim 45 ps ahead of their tree's median instead of 60, a long macro branch's repeater stands at its tap so that no tree net carries the long wire, and the routed clock balance moves each macro buffer that is outside the band to a tap within 45 um (90 um for a late one, with a repeater of its own beyond 30 um), or pads it. The tag SRAM's read and compare is reported at SS for each schedule.
+     - scripts/check_targets.tcl on the final database of the release run; flow/tag_path.tcl (``make tag-path``) on each balance (runs/tree_routed.rst)
    * - DR-24
      - The tree stage balances on placement estimates at the platform's clock wire values, while the targets are read on the routed database. Per register the routed arrival was 38.0 ps earlier with a deviation of 9.9 ps, so the stage could not see the late tail.
      - serious
@@ -151,8 +151,8 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-27
      - About 10,000 hold cells followed from the spread and the scan links, and their kinds were not counted.
      - moderate
-     - Hold cells on the global routes are left to the routed ECO after the balance (GRT_ECO_HOLD = 0).
-     - runs/tree_routed.rst, hold cells by kind
+     - Hold cells on the global routes are left to the routed ECO after the balance (GRT_ECO_HOLD = 0), and ``make signoff`` counts the hold cells by kind (scan links, macro inputs by SRAM, port inputs, other).
+     - flow/hold_cells.tcl (``make hold-cells``) on the final database: clean_d 10,834 cells, 3,608 scan links, 117 macro inputs (all on the line buffer's low half), 4,309 port inputs, 2,800 other
    * - DR-28
      - The README, the release notes and the integration notes gave the figures of different runs.
      - moderate
@@ -171,8 +171,8 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-31
      - The ECO ahead of the fill cells routes the whole block again and lost 64.4 ps of setup on nets that it had not changed, and two scripts repeated the same routing steps.
      - moderate
-     - The routing steps are shared (flow/eco_routes.tcl), and the ECO can route only its changed nets (ROUTE_ECO_REROUTE = changed).
-     - open until that mode has run at the ECO's scale
+     - The routing steps are shared (flow/eco_routes.tcl), and the ECO can route only its changed nets (ROUTE_ECO_REROUTE = changed). At the ECO's scale that mode left 42,909 and then 2,522 violations in two passes over the whole block and stopped on DRT-1231 at an unchanged pin, so the stage keeps the whole reroute and the final report's threshold swaps recover the setup.
+     - run balance_d4 (runs/route_eco.rst)
    * - DR-32
      - The clock controller's sequencer powers up unknown, so the controller's clock output on the final netlist is unknown from the rise of test_mode to the first scan enable.
      - serious
@@ -183,3 +183,8 @@ DR-33 from a reading of run clean_d's records and logs.
      - minor
      - The specification states the rule, and the reference model checks each first-pass turn.
      - signoff mutants (runs/mutants.rst)
+   * - DR-34
+     - The routed clock balance timed every macro candidate with the delay of a repeater that goes in only beyond 30 um, so a macro moved a shorter way came 28 ps earlier than planned (the mirror's high half at 255.4 ps in run balance_d3), and the reroute took five leaves planned at 342 ps or less up to 350.7 ps.
+     - serious
+     - A candidate counts the repeater only where one goes in, and the band's high end is 338 ps.
+     - scripts/check_targets.tcl on the final database of the release run
