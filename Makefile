@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) COPY_CHANNELS=$(COPY_CHANNELS)
 
-.PHONY: all synth floorplan place cts route final signoff tag-path hold-cells test ci ci-place handoff clean
+.PHONY: all synth floorplan place cts route final signoff tag-path hold-cells clock-arrivals test ci ci-place handoff clean
 
 all: final
 
@@ -140,6 +140,14 @@ tag-path:
 # hold cells of the final database by kind (a report, as above)
 hold-cells:
 	HOLD_ODB=$(RESULTS_DIR)/6_final.odb openroad -exit -no_init flow/hold_cells.tcl
+
+# clock arrivals of the final database at SS and FF for the integration
+# notes (a report, as above)
+clock-arrivals:
+	for corner in slow fast; do \
+	  ARRIVAL_ODB=$(RESULTS_DIR)/6_final.odb ARRIVAL_SPEF=$(RESULTS_DIR)/6_final.spef ARRIVAL_CORNER=$$corner \
+	    openroad -exit -no_init flow/clock_arrivals.tcl || exit 1; \
+	done
 
 -include model/model.mk
 
