@@ -345,3 +345,45 @@ times it (the flow's constraints with their derating), which is not
 check_targets' figure. Each balance moved the tag SRAM later, toward the
 window, and took 48 to 68 ps from the read and compare, which kept at
 least +62.7 ps.
+
+Hold cells by kind
+------------------
+
+flow/hold_cells.tcl (``make hold-cells``; ``make signoff`` runs it too)
+follows each chain of hold cells on a database (``hold<N>`` of the flow's
+repairs, ``eco_hold_<N>`` of the routed ECO, ``hold_eco_<N>`` of the final
+hold ECO) to the pins it feeds and the pin that drives it. On run
+clean_d's final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - kind
+     - cells
+     - chains
+     - cause
+   * - scan links (a chain that feeds only scan inputs)
+     - 3,608
+     - 2,547
+     - a scan link runs from one register's output to the next register's
+       scan input with no logic between, so its hold is the clock skew
+       between the two plus the flop's hold time, and every link across
+       leaves that differ by more than the clock-to-output delay takes cells
+   * - macro inputs
+     - 117
+     - 52
+     - all on the line buffer's low half, whose clock came 91 ps after its
+       high half and after the registers that launch into it
+   * - port inputs
+     - 4,309
+     - 2,045
+     - the interface's input delays have a minimum of 0 ps against the
+       clock at the port, while the capturing registers are clocked 270 to
+       350 ps later inside the block, so each input needs about the
+       insertion delay less the register's path in delay
+   * - other (register to register)
+     - 2,800
+     - 1,861
+     - short paths between leaves of different arrival, the S1 row and
+       free groups of the lookup among them
