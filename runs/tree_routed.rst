@@ -368,8 +368,9 @@ clean_d's final database:
      - 2,547
      - a scan link runs from one register's output to the next register's
        scan input with no logic between, so its hold is the clock skew
-       between the two plus the flop's hold time, and every link across
-       leaves that differ by more than the clock-to-output delay takes cells
+       between the two plus the flop's hold time, so a link takes cells
+       wherever its capturing register is clocked later than its launching
+       one by more than the clock-to-output delay less the hold time
    * - macro inputs
      - 117
      - 52
