@@ -136,7 +136,58 @@ proc route_unwired_nets { block drc_report label } {
     }
   }
   puts "$label: the non-default rule taken off [dict size $rules] nets for the routing"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  # The router can stop on a pin that it finds without an access point
+  # (DRT-1231), on a net that the ECO had not changed: the final report's
+  # hold ECO of the release build stopped so at a scan input, four
+  # minutes into its first routing. The wired signal nets of that pin's
+  # cell and those whose M1 or M2 shapes cross it then lose their wires,
+  # get their guides back, and the routing starts again, three times at
+  # most; clock nets lose theirs only when the same pin stops it twice.
+  set tries 0
+  set stopped_pins {}
+  while { 1 } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $tries >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+      error $message
+    }
+    incr tries
+    regexp {^(.*)/([^/]+)$} $pin - inst_name -
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      error "$label: the router stopped on $pin, whose cell is not in the database"
+    }
+    set with_clocks [expr { [lsearch -exact $stopped_pins $pin] >= 0 }]
+    lappend stopped_pins $pin
+    set names [dict create]
+    add_cell_nets names $inst
+    foreach name [crossing_nets $block [list $inst] [dict create]] {
+      dict set names $name 1
+    }
+    set freed 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if { $net == "NULL" || [$net getWire] == "NULL" || ![dict exists $kept_guides $name]
+           || (!$with_clocks && [$net getSigType] == "CLOCK") } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      restore_guides $net [dict get $kept_guides $name]
+      dict unset kept_guides $name
+      incr freed
+    }
+    if { $freed == 0 && $with_clocks } {
+      error "$label: the router stopped twice on $pin, and no wired net of its cell or across it is left"
+    }
+    puts "$label: the router stopped on $pin without an access point (DRT-1231);\
+      $freed wired nets of its cell or across it are routed again, try [expr { $tries + 1 }]"
+  }
   set violations [detailed_route_num_drvs]
   dict for {name entries} $kept_guides {
     restore_guides [$block findNet $name] $entries
