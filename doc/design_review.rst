@@ -156,13 +156,13 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-28
      - The README, the release notes and the integration notes gave the figures of different runs.
      - moderate
-     - Each carries the figures of one named run and commit.
+     - Each carries the figures of one named run and commit: run clean_d, the latest complete build, while release 1.1 has no run of its own.
      - README, release notes, integration notes
    * - DR-29
      - Run clean_d was two targets at two commits in a clone without the locked limits beside it, so its lock check was not applicable.
      - moderate
      - The release run is one ``make signoff`` of the release commit in a clean clone with the locked limits beside it.
-     - the release run
+     - open: run clean_e, such a run of a9024c7, stopped in its final report (runs/clean_e.rst)
    * - DR-30
      - The hand-off SDC and pin table headers named an absolute build path.
      - minor
@@ -187,4 +187,19 @@ DR-33 from a reading of run clean_d's records and logs.
      - The routed clock balance timed every macro candidate with the delay of a repeater that goes in only beyond 30 um, so a macro moved a shorter way came 28 ps earlier than planned (the mirror's high half at 255.4 ps in run balance_d3), and the reroute took five leaves planned at 342 ps or less up to 350.7 ps.
      - serious
      - A candidate counts the repeater only where one goes in, and the band's high end is 338 ps.
-     - scripts/check_targets.tcl on the final database of the release run
+     - scripts/check_targets.tcl on run clean_e's routed database: every macro clock pin inside (278.2 to 331.8 ps); the mirror's hold gate group late, DR-35
+   * - DR-35
+     - On the release build's routed database the balance moved nine branches of the mirror's hold gate group onto its own tree's upper nets, two onto the gate's output net, and predicted the group at 295.7 to 326.5 ps; routed, 447 of its 608 registers came after 350 ps, since each move loads its tap and the plan takes the tap's arrival as before.
+     - serious
+     - open: count the load that a move adds to its tap, and keep moves off a gate's output net
+     - scripts/check_targets.tcl (runs/clean_e.rst)
+   * - DR-36
+     - The routed ECO's whole reroute drew a response input net with 432.5 um of wire and 184 vias for 83 um, and setup at SS missed by -224.8 ps on nine response data inputs after the final swaps; the reroute is not timed before the final report.
+     - serious
+     - open: time the reroute and route such nets again before the fill cells
+     - signoff slack (runs/clean_e.rst)
+   * - DR-37
+     - The final hold ECO's routing stopped on DRT-1231 at a scan input; its restart in the same session with the cell's nets freed stayed at 3,515 violations.
+     - serious
+     - open: the restart frees the cell's nets (fb16ce2); a restart in a session of its own is not tried
+     - the final report of a release run

@@ -211,7 +211,13 @@ Measured on the final layout
 ----------------------------
 
 The figures below are those of run clean_d (``make signoff`` in a clean
-clone of commit 29f1a89), the latest run built through the final stages.
+clone of commit 29f1a89), the latest run built through the final stages,
+read by flow/clock_arrivals.tcl (``make clock-arrivals``) and the
+sign-off. The later build of the current RTL and flow, run clean_e,
+stopped before its final stages; on its routed database clk_core's
+registers read 277.1 to 372.5 ps at SS and 187.3 to 272.3 ps at FF, its
+macro clock pins 278.2 to 331.8 ps at SS, and clk_xbar's registers 278.8
+to 325.1 ps at SS (run record, Run clean_e).
 Its sign-off command passes, but its clock trees miss the insertion and
 skew targets, so the quadrant must balance to the arrivals measured here,
 not to the window of the specification. Insertion runs from the clock pin
@@ -594,7 +600,6 @@ These were not run for this hand-off.
   egress share check).
 * The workload with more than eight pages copying at once, since
   ``COPY_CHANNELS`` is 8 (the same record).
-* A timing ECO on the detailed-routed database as a stage of the flow. The
-  ECO runs on the global routes, and the routed-database ECO of
-  ``flow/route_eco.tcl`` was tried on a small block only (run record ECO on
-  the detailed-routed database).
+* A release run of the current flow to its end. Run clean_e, a build of
+  commit a9024c7, stopped in its final report, so these notes keep run
+  clean_d's figures (run record, Run clean_e).

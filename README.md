@@ -14,7 +14,7 @@ eight SRAM macros, built with OpenROAD-flow-scripts and the project's own
 Tcl hooks. The specification is in doc/ (specification, interface,
 integration notes, design review).
 
-The level is not signed off. The latest complete build, run clean_d (commit 29f1a89), passes the sign-off command, but its `make signoff` fails on the clock tree targets that scripts/check_targets.tcl measures. Release 1.0 (doc/release_notes.rst) is the earlier run clean_b. The changes since clean_d (Since run clean_d, below) have not yet been through a complete build.
+The level is not signed off. The latest complete build, run clean_d (commit 29f1a89), passes the sign-off command, but its `make signoff` fails on the clock tree targets that scripts/check_targets.tcl measures; the figures below are its own unless a line names another run. The release build of the changes since (run clean_e, commit a9024c7; Since run clean_d, below) stopped in its final report, so release 1.1 has no run of its own and no hand-off (doc/release_notes.rst). Release 1.0 is the earlier run clean_b.
 
 ![Routed layout](runs/selayar_pme_layout.png)
 
@@ -55,33 +55,58 @@ checkout it passes (run eco_hold).
 
 - The clock controller's capture sequencer is held idle while `test_mode`
   is low (synchronized to the PLL clock), so its clock output is known from
-  the rise of `test_mode` (design review DR-32). The controller bench on
-  the RTL and on a synthesized netlist passes 2,391 checks, and cuts
-  bursts by `test_mode` in 32 placements.
+  the rise of `test_mode` (design review DR-32). The controller bench
+  passes 2,391 checks on the RTL, on a synthesized netlist and, in both
+  Icarus and Verilator, on the routed netlist of run clean_e
+  (runs/clean_e.rst).
 - The specification states the rule that the RTL applies to the copy
   candidate, the reference model checks it, and mutant 27 is caught
   (runs/mutants.rst): 28 of 30 over all modules.
 - The ECO on the routed database begins with a clock balance that times
   the routed database as scripts/check_targets.tcl does
   (flow/clock_balance.tcl, runs/tree_routed.rst). It takes out delay
-  cells, moves late branches to earlier taps, pads early leaves and moves
-  or pads the macros' clock buffers. Hold cells on the global routes are
-  left to that ECO (GRT_ECO_HOLD = 0).
-- Run balance_d ran that ECO on a copy of clean_d's routed database
-  (commit 159c529). On its result scripts/check_targets.tcl reads clk_core
-  at 272.4 to 355.2 ps with 82.9 ps of skew (clean_d: 253.5 to 407.4 ps,
-  154.0 ps), and clk_xbar (292.7 to 330.3 ps), every macro clock pin and
-  every port register inside their limits (runs/tree_routed.rst). The
-  lookup's S1 row group stayed late. With clock gates moved as well
-  (082a639, run balance_d2) that group came inside, but a macro buffer
-  moved onto a tree net gave that net a long route and 142 free registers
-  and two port registers came late (clk_core 270.3 to 389.2 ps). A macro
-  buffer moved that far now gets a repeater of its own at the tap
-  (8e5bbdd), which has not yet been routed.
-- Run tree_a, the first build of the new controller RTL through these
-  stages (this build folder), was stopped in detailed routing, which had
-  spent over 40 minutes in one pass on a last violation; detailed routing
-  now stops after 40 passes.
+  cells, moves late branches and clock gates to earlier taps, pads early
+  leaves and moves or pads the macros' clock buffers, a macro moved beyond
+  30 um with a repeater of its own at the tap. The tree stage puts a long
+  macro branch's repeater at its tap. Hold cells on the global routes are
+  left to that ECO (GRT_ECO_HOLD = 0). Three attempts with it missed the
+  clock targets (signoff/pending, targets_final):
+
+  | run | database | clk_core skew | clk_core insertion, SS | clk_xbar, SS | port registers |
+  |---|---|---|---|---|---|
+  | balance_d (159c529) | copy of clean_d's routed database | 82.9 ps | 272.4 to 355.2 ps | 292.7 to 330.3 ps | +22.7 ps |
+  | balance_d3 (c0e782f) | the same | 95.3 ps | 255.4 to 350.7 ps | 292.9 to 330.5 ps | +24.8 ps |
+  | clean_e (a9024c7) | its own routed and filled database | 95.4 ps | 277.1 to 372.5 ps | 278.8 to 325.1 ps | +25.1 ps |
+
+  In balance_d3 the plan timed a short macro move with a repeater that it
+  did not get (the mirror's high half at 255.4 ps). In clean_e every macro
+  clock pin (278.2 to 331.8 ps), clk_xbar and the port registers came
+  inside, and 545 registers came after 350 ps, 447 of them in the mirror's
+  hold gate group: the plan moved nine of that group's branches onto its
+  own tree's upper nets without counting the load that each move adds to
+  its tap. Macro input hold cells fell from 117 (clean_d) to 11.
+- Run clean_e, the release build (`make signoff` in a clean clone of
+  a9024c7 with the locked limits beside it), stopped in the final report:
+  the routing of the hold ECO's 105 delay cells met DRT-1231 (a pin
+  without an access point). The routing now starts again after such a
+  stop (fb16ce2), but in the same session its second start stayed at
+  3,515 violations and the run was stopped. On its routed and filled
+  database setup misses by -224.8 ps at SS, after 20 swaps to SLVT, on
+  nine response data inputs: the routed ECO's whole reroute drew one of
+  their nets with 432.5 um of wire and 184 vias for 83 um
+  (runs/clean_e.rst).
+- Changed-net routing in the routed ECO (ROUTE_ECO_REROUTE = changed) was
+  run once at its scale (run balance_d4, 11,130 nets): two whole-block
+  passes left 42,909 and 2,522 violations, and the third stopped on
+  DRT-1231 at an unchanged pin. The stage keeps the whole reroute
+  (runs/route_eco.rst).
+- `make signoff` also reports the tag SRAM's read and compare at SS
+  (flow/tag_path.tcl; +159.0 ps out of it in clean_e, +131.2 in clean_d)
+  and the hold cells by kind (flow/hold_cells.tcl). `make clock-arrivals`
+  reports each domain's earliest and latest arrival at SS and FF
+  (flow/clock_arrivals.tcl), from which the integration notes take their
+  figures.
+- Detailed routing stops after 40 passes.
 
 The run before clean_d on the same routed database, eco_hold (commit 4802554,
 before the hold ECO timed the data inputs against clk_scan), ended
@@ -109,10 +134,13 @@ at -16.0 ps at FF; 217 swaps to SLVT took setup to +14.8 ps at
 sign-off, and 33 delay cells with 317 nets routed in 21 minutes (0
 violations) took hold at FF to +4.5 ps.
 
-RTL freeze: the RTL is frozen from commit 606a91f. It last changed in
-commit 6c71199, for the timing of the egress data select (design review,
-DR-22). A later RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL is frozen from commit 606a91f. It changed in commit
+6c71199, for the timing of the egress data select (design review, DR-22),
+and last in commit e4914c8, for the clock controller's state from the rise
+of test_mode, after the Icarus run of the controller bench on the final
+netlist failed (DR-32); run clean_d's RTL is from before that change. A
+later RTL change needs a reason from a report, a review or a failing
+test.
 
 Figures are from run clean_d unless the row says otherwise (its
 sign-off at 29f1a89, runs/route_eco.rst).
@@ -148,45 +176,38 @@ final netlist, power and static IR drop, setup and hold at every corner
 and mode (SIGNOFF PASS, run clean_d), slew, the sign-off's clock checks,
 the port register window, the scan shift of every chain on the final
 netlist, the figure record (written by run clean_d's sign-off), the
-hand-off views with `make handoff` (written from run clean_d), and CI
-(9 of 9 on b0bcc60).
+hand-off views with `make handoff` (written from run clean_d), the clock
+controller bench on a routed netlist of the current RTL in Icarus and
+Verilator (run clean_e), and CI (9 of 9 on a9024c7).
 
 Open (signoff/pending):
-- Clock tree (targets_final): clk_core skew 154.0 ps against 80 and
-  insertion 253.5 to 407.4 ps against 270 to 350, the SRAM clock pins at
-  both ends; clk_xbar's earliest register 1.3 ps before the window (run
-  clean_d). Six
-  attempts have missed: SLVT gates and multiplexer with root padding, gate
-  cloning, clock wires estimated at the platform's values (route_e,
-  clean_a), the tree balance after the tree (clean_b), the leaf
-  equalization of clean_c (runs/tree_pad.rst), and the routed-database
-  clock step, which brought every port register within 30 ps of the mean
-  (runs/route_eco.rst). Placement estimates of the clock arrivals follow
-  the routed ones with about 11 ps of deviation per register whatever
-  clock wire values they use, so the tree stage cannot balance to the
-  routed skew.
-- The ECO on the detailed-routed database ahead of the fill cells routes
-  the whole block again (about 45 minutes): with every net's guides and
-  wires kept, the router assigned tracks to every net and stopped on
-  DRT-1231 (run route_eco_ca). The whole reroute moves the timing of nets
-  that the stage did not change, which the final report's ECOs recover.
-  The hold ECO of the final report routes only the nets that it changes,
-  with the wired nets' guides and the non-default rule held off
-  (runs/route_eco.rst). The earlier stage can now do the same
-  (ROUTE_ECO_REROUTE = changed, with the routing steps shared in
-  flow/eco_routes.tcl), but that mode has not been run at its scale.
-- No release run yet: one `make signoff` of the release commit in a clean
-  clone with the locked limits beside it.
-- `make signoff` in run clean_d ran in a clean clone, but in two steps
-  and at two commits: `make route` at c5071a5 (stopped once and resumed),
-  then `make signoff` at 29f1a89 after the clone was brought there (the
-  flow files up to the routed-database ECO are the same at both). The
-  target itself fails, on scripts/check_targets.tcl (clock tree, above).
-- The Icarus run of the clock controller bench on run clean_d's final
-  netlist fails one check, an unknown clock output from 28 to 32 ns after
-  power-up (runs/exit_criteria.rst). The RTL now holds the sequencer idle
-  while `test_mode` is low, and the bench passes on a synthesized netlist
-  of it; no final netlist of it has been built through the flow yet.
+- Clock tree (targets_final): in run clean_d clk_core skew 154.0 ps
+  against 80 and insertion 253.5 to 407.4 ps against 270 to 350, the SRAM
+  clock pins at both ends, and clk_xbar's earliest register 1.3 ps before
+  the window. Six attempts at the tree stage missed: SLVT gates and
+  multiplexer with root padding, gate cloning, clock wires estimated at
+  the platform's values (route_e, clean_a), the tree balance after the
+  tree (clean_b), the leaf equalization of clean_c (runs/tree_pad.rst), and
+  the routed-database clock step (runs/route_eco.rst). Three attempts of
+  the routed clock balance missed too (Since run clean_d, above); the best
+  figure is run balance_d's, clk_core skew 82.9 ps and insertion 272.4 to
+  355.2 ps. What limits it: the balance's plan takes each tap's arrival as
+  routed before the moves, so moves that load one small gated tree (the
+  mirror's hold group in clean_e) and the reroute after the plan (up to
+  about 9 ps a leaf) both move sinks it has placed; the plan counts
+  neither.
+- Release run (release_run): run clean_e stopped in the final report, on
+  DRT-1231 in the hold ECO's routing, and the routing's restart in the
+  same session did not converge. Its routed database also misses setup
+  at SS by -224.8 ps on nine response data inputs, after the routed ECO's
+  whole reroute drew one of their nets with 432.5 um of wire for 83 um;
+  the reroute is not timed before the final report. Run clean_d, the
+  latest complete build, ran `make route` at c5071a5 and `make signoff`
+  at 29f1a89 in one clone without the locked limits beside it, so it is
+  no release run either.
+- The ECO on the detailed-routed database routes the whole block again
+  (about 45 to 50 minutes). Changed-net routing at its scale did not end
+  (run balance_d4, runs/route_eco.rst).
 - The size rule sets COPY_CHANNELS to 8, the value nearest 50,000 cells
   (66,824 at 16). The workload therefore migrates 8 pages at a time, not
   the 16 that the exit criterion names (runs/first_synthesis.rst).
@@ -203,7 +224,8 @@ netlist, SPEF, the stand-alone SDC of func, shift and capture, the pin order
 table and a manifest (doc/integration.rst, Hand-off views). Without
 HANDOFF_RESULTS it builds the checkout's own final database first. The
 committed handoff/ folder holds the SDC and pin table that it wrote from
-run clean_d's final database (scripts at commit 29f1a89).
+run clean_d's final database (`make handoff RUN_NAME=clean_d`; their
+headers name the run and the commit of the scripts).
 
 ## Tests
 
@@ -219,7 +241,7 @@ matches nothing, an illegal macro or an unconnected supply). Then come the
 floorplan check on the placed database and once on a damaged copy, the pin
 order check on the placed database and once with two bus pins exchanged,
 and `signoff run --early` on the placed database. Its last line counts the
-steps passed and failed. On b0bcc60 it passed 9 of 9 in 1,161 s on three
+steps passed and failed. On a9024c7 it passed 9 of 9 in a clean clone on three threads, beside a routed ECO on ten and a placement on twelve (function 302 s beside the flow through placement 732 s, then the early sign-off 209 s; run ci_a9024c7). On b0bcc60 it passed 9 of 9 in 1,161 s on three
 threads in a clean clone beside a detailed routing on twelve (run
 ci_b0bcc60); the run before it, on 13bde6f, failed the place step on two
 unconstrained endpoints, the D pins of the controllers' new test_mode
@@ -239,8 +261,10 @@ ci_cb3ca9b and ci_d8b8383), mostly in global placement, which took
 whole `signoff run` and the project's own scripts: the scan shift
 simulation through every chain of the final netlist
 (scripts/scan_shift_sim.py), the targets that `signoff` does not measure
-(scripts/check_targets.tcl) and the four-state run. Any failure fails the
-target. `signoff run signoff/selayar_pme.toml -D variant=NAME` judges the
+(scripts/check_targets.tcl) and the four-state run, then two reports, the
+tag SRAM's read and compare (`make tag-path`) and the hold cells by kind
+(`make hold-cells`). Any failure fails the target, a report that cannot
+be made included. `signoff run signoff/selayar_pme.toml -D variant=NAME` judges the
 results of another flow variant in build/flow. The level is flat, so there is no hierarchy timing script. Other
 targets: `make model` runs both Murphi models (outside CI), `make place`,
 `make cts`, `make route`, `make final` run the flow into build/flow, and
