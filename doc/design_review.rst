@@ -194,7 +194,7 @@ DR-33 from a reading of run clean_d's records and logs.
      - open: count the load that a move adds to its tap, and keep moves off a gate's output net
      - scripts/check_targets.tcl (runs/clean_e.rst)
    * - DR-36
-     - The routed ECO's whole reroute drew a response input net with 432.5 um of wire and 184 vias for 83 um, and setup at SS missed by -224.8 ps on nine response data inputs after the final swaps; the reroute is not timed before the final report.
+     - The routed ECO's whole reroute drew the 105 um runs of nine response data inputs from the south edge to the response band with 2.3 to 4.2 times their half-perimeter (up to 432.5 um and 184 vias), and setup at SS missed by -224.8 ps on them after the final swaps; the reroute is not timed before the final report.
      - serious
      - open: time the reroute and route such nets again before the fill cells
      - signoff slack (runs/clean_e.rst)

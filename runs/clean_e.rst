@@ -160,6 +160,15 @@ timing before its reroute was on estimates (setup +19.6 ps at SS); the
 reroute is not timed before the final report. No check of the routed
 length of the nets that the ECO reroutes exists yet.
 
+The nine failing inputs share one shape. Each has a net of about 105 um
+between the south edge and the response band (half-perimeter 60.2 to
+110.9 um), either the port's own net to a hold cell beside the register or
+a buffer's net after a hold cell beside the port, and the reroute drew
+each such net with 2.3 to 4.2 times its half-perimeter (245.5 to 432.5 um,
+88 to 184 vias); the other nets of those paths are within 0.3 um of theirs.
+The nets were read from the database with a short OpenROAD Python script
+that is not part of the project.
+
 The tag SRAM's read and compare (flow/tag_path.tcl) kept +159.0 ps out of
 the SRAM and +176.2 ps into it at SS.
 
