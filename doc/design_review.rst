@@ -196,7 +196,7 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-36
      - The routed ECO's whole reroute drew the 105 um runs of nine response data inputs from the south edge to the response band with 2.3 to 4.2 times their half-perimeter (up to 432.5 um and 184 vias), and setup at SS missed by -224.8 ps on them after the final swaps; the reroute is not timed before the final report.
      - serious
-     - open: time the reroute and route such nets again before the fill cells
+     - open: the detour is in the incremental global routes' guides (up to 160.2 um north-south for a 74 um run); time the changed nets on the global routes before the detailed reroute, and route such nets again before the fill cells
      - signoff slack (runs/clean_e.rst)
    * - DR-37
      - The final hold ECO's routing stopped on DRT-1231 at a scan input; its restart in the same session with the cell's nets freed stayed at 3,515 violations.

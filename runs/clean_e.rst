@@ -166,8 +166,14 @@ between the south edge and the response band (half-perimeter 60.2 to
 a buffer's net after a hold cell beside the port, and the reroute drew
 each such net with 2.3 to 4.2 times its half-perimeter (245.5 to 432.5 um,
 88 to 184 vias); the other nets of those paths are within 0.3 um of theirs.
-The nets were read from the database with a short OpenROAD Python script
-that is not part of the project.
+The detour was already in the route guides: those of ``net21112`` (83 um
+of half-perimeter, 74 um of it north-south) span 92.9 by 160.2 um, and
+those of ``rsp_in_data[461]`` and ``rsp_in_data[407]`` 49.0 by 145.9 and
+30.2 by 143.6 um, so the ECO's incremental global routing led them past
+the response band and back. The ECO times its changed nets on placement
+estimates, which do not see a global route's detour. The nets and guides
+were read from the database with a short OpenROAD Python script that is
+not part of the project.
 
 The tag SRAM's read and compare (flow/tag_path.tcl) kept +159.0 ps out of
 the SRAM and +176.2 ps into it at SS.
