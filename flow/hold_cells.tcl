@@ -1,9 +1,10 @@
 # hold cells of a database by kind; run with
 #   HOLD_ODB=<odb> openroad -exit flow/hold_cells.tcl
 # (make hold-cells runs it on the final database; make signoff calls it)
-# A hold cell is one that a hold repair made: hold<N> (the flow's repair),
-# eco_hold_<N> (the ECO on the routed database, flow/route_eco.tcl) and
-# hold_eco_<N> (the final hold ECO, flow/hold_eco.tcl). Each chain of hold
+# A hold cell is one that a hold repair made: hold<N> (the repairs of the
+# tree stage and of the ECO on the routed database), eco_hold_<N> (the ECO
+# on the global routes, flow/eco.tcl) and hold_eco_<N> (the final hold
+# ECO, flow/hold_eco.tcl). Each chain of hold
 # cells is followed down to the pins it feeds and up to the pin that drives
 # it, and counted under the first kind that matches:
 #   scan link     it feeds a scan input (SI) and nothing else

@@ -166,7 +166,11 @@ between the south edge and the response band (half-perimeter 60.2 to
 a buffer's net after a hold cell beside the port, and the reroute drew
 each such net with 2.3 to 4.2 times its half-perimeter (245.5 to 432.5 um,
 88 to 184 vias); the other nets of those paths are within 0.3 um of theirs.
-The detour was already in the route guides: those of ``net21112`` (83 um
+On the routed database before the ECO, ``rsp_in_data[461]`` ran 105.5 um
+with 6 vias straight to its input buffer beside the register. The ECO's
+hold repair put a cell (``hold21278``) on it, moved beside the register,
+and the net was then drawn with 315.9 um and 138 vias. The detour was
+already in the route guides: those of ``net21112`` (83 um
 of half-perimeter, 74 um of it north-south) span 92.9 by 160.2 um, and
 those of ``rsp_in_data[461]`` and ``rsp_in_data[407]`` 49.0 by 145.9 and
 30.2 by 143.6 um, so the ECO's incremental global routing led them past

@@ -350,9 +350,9 @@ Hold cells by kind
 ------------------
 
 flow/hold_cells.tcl (``make hold-cells``; ``make signoff`` runs it too)
-follows each chain of hold cells on a database (``hold<N>`` of the flow's
-repairs, ``eco_hold_<N>`` of the routed ECO, ``hold_eco_<N>`` of the final
-hold ECO) to the pins it feeds and the pin that drives it. On run
+follows each chain of hold cells on a database (``hold<N>`` of the tree
+stage's and the routed ECO's repairs, ``eco_hold_<N>`` of the ECO on the
+global routes, ``hold_eco_<N>`` of the final hold ECO) to the pins it feeds and the pin that drives it. On run
 clean_d's final database:
 
 .. list-table::
