@@ -61,9 +61,9 @@ Open before release 1.1
   clock balance's best figure is run balance_d's on a copy of clean_d's
   routed database: clk_core skew 82.9 ps, insertion 272.4 to 355.2 ps.
   Its plan does not count the load that a moved branch adds to its tap.
-* The routed ECO's whole reroute can draw a net far longer than its
-  estimate (432.5 um for 83 um in clean_e), and the reroute is not timed
-  before the final report.
+* The routed ECO's incremental global routing can detour a net far beyond
+  its estimate (a 105 um response input run drawn with up to 432.5 um in
+  clean_e), and the ECO does not time its global routes.
 * The final hold ECO's routing restart after DRT-1231 runs in the same
   session as the stopped routing, and did not converge there.
 * The SRAM views are typical-only, so every figure on a macro path is an

@@ -92,9 +92,12 @@ checkout it passes (run eco_hold).
   stop (fb16ce2), but in the same session its second start stayed at
   3,515 violations and the run was stopped. On its routed and filled
   database setup misses by -224.8 ps at SS, after 20 swaps to SLVT, on
-  nine response data inputs: the routed ECO's whole reroute drew one of
-  their nets with 432.5 um of wire and 184 vias for 83 um
-  (runs/clean_e.rst).
+  nine response data inputs. The routed ECO's hold repair put cells on
+  them beside their registers, its incremental global routing led the
+  105 um runs from the south edge past the response band and back, and
+  the reroute drew them with 2.3 to 4.2 times their half-perimeter (up to
+  432.5 um and 184 vias); the ECO times its changed nets on placement
+  estimates, which do not see that (runs/clean_e.rst).
 - Changed-net routing in the routed ECO (ROUTE_ECO_REROUTE = changed) was
   run once at its scale (run balance_d4, 11,130 nets): two whole-block
   passes left 42,909 and 2,522 violations, and the third stopped on
@@ -199,9 +202,9 @@ Open (signoff/pending):
 - Release run (release_run): run clean_e stopped in the final report, on
   DRT-1231 in the hold ECO's routing, and the routing's restart in the
   same session did not converge. Its routed database also misses setup
-  at SS by -224.8 ps on nine response data inputs, after the routed ECO's
-  whole reroute drew one of their nets with 432.5 um of wire for 83 um;
-  the reroute is not timed before the final report. Run clean_d, the
+  at SS by -224.8 ps on nine response data inputs, whose 105 um runs the
+  routed ECO's incremental global routing detoured (up to 432.5 um of
+  wire once routed); the ECO does not time its global routes. Run clean_d, the
   latest complete build, ran `make route` at c5071a5 and `make signoff`
   at 29f1a89 in one clone without the locked limits beside it, so it is
   no release run either.
