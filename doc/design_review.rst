@@ -189,9 +189,9 @@ DR-33 from a reading of run clean_d's records and logs.
      - A candidate counts the repeater only where one goes in, and the band's high end is 338 ps.
      - scripts/check_targets.tcl on run clean_e's routed database: every macro clock pin inside (278.2 to 331.8 ps); the mirror's hold gate group late, DR-35
    * - DR-35
-     - On the release build's routed database the balance moved nine branches of the mirror's hold gate group onto its own tree's upper nets, two onto the gate's output net, and predicted the group at 295.7 to 326.5 ps; routed, 447 of its 608 registers came after 350 ps, since each move loads its tap and the plan takes the tap's arrival as before.
+     - On the release build's routed database the balance predicted the mirror's hold gate group at 295.7 to 326.5 ps; routed, 447 of its 608 registers came after 350 ps. The plan moved the ingress port gate off the net that also clocks the hold gate 81 um away, the reroute drew that net again, and the hold gate's clock came 23 ps later with 70 ps more slew; the moves inside the group added about 10 ps.
      - serious
-     - open: count the load that a move adds to its tap, and keep moves off a gate's output net
+     - open: predict, or route and time, the changed clock nets before the plan is taken as final
      - scripts/check_targets.tcl (runs/clean_e.rst)
    * - DR-36
      - The routed ECO's whole reroute drew the 105 um runs of nine response data inputs from the south edge to the response band with 2.3 to 4.2 times their half-perimeter (up to 432.5 um and 184 vias), and setup at SS missed by -224.8 ps on them after the final swaps; the reroute is not timed before the final report.

@@ -60,7 +60,8 @@ Open before release 1.1
 * The clock tree targets (signoff/pending, targets_final). The routed
   clock balance's best figure is run balance_d's on a copy of clean_d's
   routed database: clk_core skew 82.9 ps, insertion 272.4 to 355.2 ps.
-  Its plan does not count the load that a moved branch adds to its tap.
+  Its plan takes the arrivals of the loads that stay on a net that it
+  changes as unchanged, while the reroute draws that net again.
 * The routed ECO's incremental global routing can detour a net far beyond
   its estimate (a 105 um response input run drawn with up to 432.5 um in
   clean_e), and the ECO does not time its global routes.

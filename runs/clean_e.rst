@@ -131,13 +131,38 @@ The mirror's hold gate group is the largest miss. The plan moved nine of
 its branches onto the upper nets of the group's own tree (two of them onto
 ``clknet_0_u_mirror.hold_clk``, the gate's output net) and predicted the
 group at 295.7 to 326.5 ps; routed, 447 of its 608 registers came after
-350 ps. The plan takes a tap's arrival as it was before the moves, but
-every moved branch adds its wire and its buffer's input to the tap's load,
-and the taps of one small tree delay every leaf below them, the branches
-that did not move included. On clean_d's tree the same plan was within
-about 9 ps (run balance_d3), since its moves spread over the free tree's
-many nets. The plan does not yet count the load that a move adds to its
-tap, nor keep moves off a gate's output net.
+350 ps. Timed as check_targets times them, on the routed database before
+the ECO and on this one, the gate itself moved most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mirror hold gate group (512 registers read)
+     - before the ECO
+     - after it
+   * - arrival at the gate's clock input (slew)
+     - 202.2 ps (99.1 ps)
+     - 225.2 ps (169.9 ps)
+   * - arrival at the gate's output
+     - 231.4 ps
+     - 257.6 ps
+   * - median arrival at the leaf buffers' inputs
+     - 319.4 ps
+     - 330.0 ps
+   * - registers, late, earliest to latest (median)
+     - 331.4 to 418.6 ps (345.9)
+     - 338.6 to 372.5 ps (358.4)
+
+The gate hangs 81 um from its driver on ``clknet_leaf_3_core_clk``, whose
+other loads were a delay buffer and the ingress port gate. The plan moved
+the ingress port gate to another net and took the hold gate's arrival as
+unchanged, but the reroute drew the net again, and the gate's clock input
+came 23 ps later with 70 ps more slew although the net's capacitance fell
+from 38.0 to 34.5 fF. The moves inside the group added about 10 ps more at
+the leaf buffers. The plan predicts neither a moved net's new route for the
+loads that stay on it, nor the load that moves add to a tap; on clean_d's
+tree it was within about 9 ps (run balance_d3).
 
 Timing
 ------
@@ -223,5 +248,6 @@ What the run leaves open
   same session did not converge.
 - The routed ECO's reroute can lengthen a net far beyond its estimate; it
   is not timed before the final report.
-- The clock balance's plan for a small gated tree, where the load that a
-  move adds to its tap delays the whole group.
+- The clock balance's plan, which takes the arrival of the loads that stay
+  on a net that it changes as unchanged, while the reroute draws that net
+  again (the mirror's hold gate 23 ps later).

@@ -82,9 +82,11 @@ checkout it passes (run eco_hold).
   did not get (the mirror's high half at 255.4 ps). In clean_e every macro
   clock pin (278.2 to 331.8 ps), clk_xbar and the port registers came
   inside, and 545 registers came after 350 ps, 447 of them in the mirror's
-  hold gate group: the plan moved nine of that group's branches onto its
-  own tree's upper nets without counting the load that each move adds to
-  its tap. Macro input hold cells fell from 117 (clean_d) to 11.
+  hold gate group: the plan moved the ingress port gate off the net that
+  also clocks the mirror's hold gate 81 um away, the reroute drew that net
+  again, and the hold gate's clock came 23 ps later with 70 ps more slew,
+  which the plan had taken as unchanged. Macro input hold cells fell from
+  117 (clean_d) to 11.
 - Run clean_e, the release build (`make signoff` in a clean clone of
   a9024c7 with the locked limits beside it), stopped in the final report:
   the routing of the hold ECO's 105 delay cells met DRT-1231 (a pin
@@ -194,11 +196,11 @@ Open (signoff/pending):
   the routed-database clock step (runs/route_eco.rst). Three attempts of
   the routed clock balance missed too (Since run clean_d, above); the best
   figure is run balance_d's, clk_core skew 82.9 ps and insertion 272.4 to
-  355.2 ps. What limits it: the balance's plan takes each tap's arrival as
-  routed before the moves, so moves that load one small gated tree (the
-  mirror's hold group in clean_e) and the reroute after the plan (up to
-  about 9 ps a leaf) both move sinks it has placed; the plan counts
-  neither.
+  355.2 ps. What limits it: the balance's plan takes the arrivals of the
+  loads that stay on a changed net, and of a tap, as routed before its
+  moves, and the reroute after the plan draws those nets again (the
+  mirror's hold gate 23 ps later in clean_e, up to about 9 ps a leaf in
+  balance_d3).
 - Release run (release_run): run clean_e stopped in the final report, on
   DRT-1231 in the hold ECO's routing, and the routing's restart in the
   same session did not converge. Its routed database also misses setup
