@@ -129,7 +129,7 @@ at up to 349.6 ps among them, since its taps took two moved cells at most.
 
 The mirror's hold gate group is the largest miss. The plan moved nine of
 its branches onto the upper nets of the group's own tree (two of them onto
-``clknet_0_u_mirror.hold_clk``, the gate's output net) and predicted the
+``clknet_0_u_mirror.hold_clk``, the net of the root buffer below the gate) and predicted the
 group at 295.7 to 326.5 ps; routed, 447 of its 608 registers came after
 350 ps. Timed as check_targets times them, on the routed database before
 the ECO and on this one, the gate itself moved most:
