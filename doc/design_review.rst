@@ -171,7 +171,7 @@ DR-33 from a reading of run clean_d's records and logs.
    * - DR-31
      - The ECO ahead of the fill cells routes the whole block again and lost 64.4 ps of setup on nets that it had not changed, and two scripts repeated the same routing steps.
      - moderate
-     - The routing steps are shared (flow/eco_routes.tcl), and the ECO can route only its changed nets (ROUTE_ECO_REROUTE = changed). At the ECO's scale that mode left 42,909 and then 2,522 violations in two passes over the whole block and stopped on DRT-1231 at an unchanged pin, so the stage keeps the whole reroute and the final report's threshold swaps recover the setup.
+     - The routing steps are shared (flow/eco_routes.tcl), and the ECO can route only its changed nets (ROUTE_ECO_REROUTE = changed). At the ECO's scale that mode left 42,909 and then 2,522 violations in two passes over the whole block and stopped on DRT-1231 at an unchanged pin, so the stage keeps the whole reroute. The final report's threshold swaps recovered the setup that it lost in clean_d, but not the detours of run clean_e (DR-36).
      - run balance_d4 (runs/route_eco.rst)
    * - DR-32
      - The clock controller's sequencer powers up unknown, so the controller's clock output on the final netlist is unknown from the rise of test_mode to the first scan enable.
