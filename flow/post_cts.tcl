@@ -86,7 +86,7 @@ proc pin_arrival { pin_name { update 1 } } {
 # Each pin gets a clock buffer of its own, placed 2 um out from the pin in
 # the channel. The buffer's input is tried on the nearest tree nets, at
 # every level of the tree, and stays on the one that clocks the pin nearest
-# a target 60 ps ahead of the middle of its tree's register arrivals. Every
+# a target 45 ps ahead of the middle of its tree's register arrivals. Every
 # fakeram input needs 50 ps of hold, and an early macro clock gives it from
 # the skew instead of from three or four hold buffers an input in the pin
 # channels, which overflowed global routing. Joined to the nearest leaf, the
