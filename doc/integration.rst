@@ -64,8 +64,8 @@ with its two-cycle latency through either reset.
 A clk_core reset drops all redirects and all migrations in progress, and
 leaves ingress closed. After it, software must:
 
-1. INSTALL each page for which it has received COMMITTED and that it has not
-   released,
+1. INSTALL each page that it has redirected, by a COMMITTED status or by
+   INSTALL, and has not released,
 2. MIGRATE again each page that was migrating and has no COMMITTED status,
    which is safe because the source holds all writes until the flip,
 3. set HOST_ENABLE with a WRITE_REG of 1 to ``CONTROL``.
@@ -75,8 +75,8 @@ after release, has ended. Packets that arrive while the reset holds the FIFO
 are dropped, and the DROPPED status that comes with the next accepted packet
 counts them. The copies start when the response drain, 1,024 cycles after
 release, has ended. The COMMITTED status of a page leaves the block ahead of
-any request to its destination, and a page without a COMMITTED status has
-sent nothing to its destination.
+any host request to its destination, and no host request of a page without
+a COMMITTED status has gone to its destination.
 
 A clk_xbar reset loses the commands waiting in the configuration FIFO,
 without a status. The table and the registers are unchanged. Software sends
@@ -424,10 +424,14 @@ synchronizers are not scanned, and the SRAM macros have no test logic.
    * - leave capture
      - with ``clk_scan`` still low, raise ``test_scan_enable`` and shift again
 
-The PLL clocks must run whenever a capture is expected. ``test_mode``,
+The PLL clocks must run whenever a capture is expected. A PLL clock may stop
+while ``test_scan_enable`` is high, and runs from at least four of its cycles
+before ``test_scan_enable`` falls until its burst has ended. ``test_mode``,
 ``test_capture_pulses`` and ``test_capture_xbar`` are held steady through a
-whole pattern. The 20 ns of low scan enable covers the synchronizer, the
-settle wait and four pulses of the slower clk_core with room to spare.
+whole pattern. ``test_capture_pulses`` and ``test_capture_xbar`` change only
+while ``test_scan_enable`` is high. The 20 ns of low scan enable covers the
+synchronizer, the settle wait and four pulses of the slower clk_core with
+room to spare.
 
 The controllers have no reset. While ``test_mode`` is low, each holds its
 capture sequencer idle with its gate closed to bursts, and it takes four

@@ -221,7 +221,8 @@ a page is 4 KB, so a page holds 64 lines.
 
 A page is identified by its key, ``{device, page}`` (40 bits). Its lookup
 set is ``page[5:0]``. Requests with an opcode other than 0x1 or 0x2 pass to
-egress unchanged and take no part in migration.
+egress with the header unchanged and zero data, and take no part in
+migration.
 
 Requests made by the engine
 ---------------------------
@@ -246,7 +247,7 @@ Requests made by the engine
      - line data from the response
    * - mirror write
      - 0x2
-     - 0x100 plus the mirror's macro entry (0 to 63)
+     - 0x100 plus the mirror's macro entry (0 to 63). Pushes take the entries in turn, from entry 0 after a clk_core reset.
      - destination device, page and line
      - host write data
    * - status packet
@@ -384,6 +385,8 @@ are 0x6 and bits 314:313 equal ``engine_id``.
      - [3:0] source device, [39:4] source page, [43:40] destination device, [79:44] destination page
      - writes a REDIRECTED entry without copying, or is refused
 
+A command ignores the argument bits that it does not use.
+
 A MIGRATE is refused when the channel number is not below ``COPY_CHANNELS``
 or the channel is busy, when the page already holds a way in any state but
 FREE, or when its set has no FREE way. An INSTALL is refused for the same
@@ -411,11 +414,13 @@ word in bits 127:0, and zero above.
    * - 31:28
      - command number (zero for COMMITTED and DROPPED)
    * - 36:32
-     - channel (MIGRATE, COMMITTED)
+     - channel of a MIGRATE, done or refused, and of COMMITTED
    * - 63:37
      - zero
    * - 127:64
-     - register value (REGISTER), page key ``{device, page}`` (COMMITTED), packets dropped (DROPPED)
+     - register value (REGISTER), source page key ``{device, page}`` (COMMITTED), device in bits 103:100, packets dropped (DROPPED)
+
+Fields that a kind does not use are zero.
 
 Every accepted configuration packet for this engine gives exactly one status
 packet, DONE, REFUSED or REGISTER. A MIGRATE that is accepted gives DONE
@@ -431,14 +436,15 @@ packet, wrapping after 0xFFF. Status packets leave one at a time. A
 COMMITTED status that waits together with the status of a command leaves
 first, except that a DROPPED status is followed directly by the status of
 the packet that carried its count. A COMMITTED status leaves ahead of every
-request sent to the destination of its page.
+host request sent to the destination of its page.
 
 Registers
 ---------
 
 Registers are 64 bits wide and are reached by WRITE_REG and READ_REG. A
 write to a read-only or unused address changes nothing and still gives
-DONE. A read of an unused address returns zero. The counters wrap to zero
+DONE. A read of an unused address returns zero. Bits outside a field read
+as zero and ignore writes. The counters wrap to zero
 after their largest value, and ``DROP_COUNT`` adds the count of each
 DROPPED status. ``COMMIT_COUNT`` and ``DISCARD_COUNT`` include an event
 from the second clk_core cycle after it.
@@ -500,7 +506,8 @@ The bus has no backpressure, so a packet that finds the FIFO full is
 dropped. The write side counts the drops since its last accepted packet, up
 to 255, and passes that count with the next packet that it accepts. The read
 side then sends a DROPPED status packet with that count ahead of the
-packet's own status, and adds it to ``DROP_COUNT``.
+packet's own status, and adds it to ``DROP_COUNT``. A READ_REG of
+``DROP_COUNT`` includes the count that its own packet carried.
 
 Resets
 ------
@@ -566,7 +573,7 @@ it says that the order is free, a test must accept either order.
      - requests past S2 when the tag row is written go to the source unchanged and enter the egress queue ahead of the page's first copy read. Later requests see COPYING.
    * - page
      - a commit and host requests to its page
-     - reads go to the source until the flip and to the destination after it. Writes that read the row after the COMMITTING mark are held and leave after the flip with the new state, or after the return to COPYING.
+     - reads go to the source until the flip and to the destination after it. The flip is written at most seven cycles after the COMMITTED status enters the egress queue, so a host read accepted in the cycle in which the COMMITTED status leaves egress, or in the two cycles after it, can still go to the source. Later ones go to the destination. Writes that read the row after the COMMITTING mark are held and leave after the flip with the new state, or after the return to COPYING.
    * - page
      - an INSTALL or a RELEASE and host requests to its page
      - requests past S2 when the tag row is written keep the old address, later ones take the new one. The engine orders nothing else, so software uses INSTALL while HOST_ENABLE is clear and RELEASE once hosts have stopped using the page.
@@ -611,7 +618,7 @@ it says that the order is free, a test must accept either order.
      - accepted, discarded and counted in ``DISCARD_COUNT``
    * - egress port
      - several sources waiting in one cycle
-     - granted by rank (copy write, copy read, host, mirror write, status), except in frame positions 1 to 4 of an eight-cycle frame, which belong to the copy read, host, mirror and status sources. An owner that was waiting in the cycle before its position without a grant is the only source that can be granted in the position's cycle, which is left unused if the owner has stopped waiting. Any source that waits through eight cycles in which the queue has room is granted at least once. Beyond this and the orders within a source, the order between sources is free.
+     - granted by rank (copy write, copy read, host, mirror write, status), except in frame positions 1 to 4 of an eight-cycle frame, which belong to the copy read, host, mirror and status sources. An owner that was waiting in the cycle before its position without a grant is the only source that can be granted in the position's cycle, which is left unused if the owner has stopped waiting. Any source that waits through nine cycles in which the queue has room is granted at least once. Beyond this and the orders within a source, the order between sources is free.
    * - egress port
      - copy writes of different slots
      - the order is free

@@ -430,8 +430,9 @@ step 3. If it finds the page dirty, the entry stays COMMITTING and the
 channel goes back to its bitmap reads.
 
 The COMMITTED status enters the egress queue before the flip and leaves the
-block ahead of any request to the destination. If a clk_core reset removes
-it from the queue, no request has gone to the destination yet, and the
+block ahead of any host request to the destination. If a clk_core reset
+removes it from the queue, no host request has gone to the destination yet,
+and the
 source still holds the page. Software can then migrate the page again.
 
 Until the flip, host writes go to the source. All copy writes and mirror
@@ -461,7 +462,7 @@ was not granted in it. In that position's cycle no other source is granted,
 and the cycle is left unused if the owner has stopped waiting. In every
 other cycle the highest-ranked waiting source is granted. While the queue
 has no room the frame holds its position, and the owner is chosen again at
-each edge. A source that waits through eight consecutive cycles with room
+each edge. A source that waits through nine consecutive cycles with room
 is granted at least once, and none starves.
 
 ``req_out_ready`` is the one input that is not registered. It drives only
@@ -1006,7 +1007,7 @@ domain's mean arrival, because the port budgets count from that mean.
 
 Each SRAM clock pin has a clock buffer of its own in the channel beside the
 pin, and after the tree is built that buffer is joined to the tree net that
-clocks the pin nearest 60 ps ahead of the middle of the register arrivals,
+clocks the pin nearest 45 ps ahead of the middle of the register arrivals,
 so that the macro inputs' hold comes from skew. Hung on a tree net without
 a buffer, the pin's 25 fF sat at the end of a long branch, and after routing
 its clock came about 200 ps later than planned.
