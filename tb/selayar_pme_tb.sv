@@ -112,8 +112,6 @@ module selayar_pme_tb;
   longint last_host_egress;
   longint last_mirror_egress;
   longint host_gap_peak;
-  longint long_gap_start [$];
-  longint long_gap_end [$];
   longint mirror_gap_peak;
   bit burst_watch;
   longint burst_last_host;
@@ -134,6 +132,57 @@ module selayar_pme_tb;
   longint wait_peak;
   longint wait_peak_cycle;
   longint reads_after_commit;
+
+  // egress wait in cycles with room, seen from the port
+  localparam int EGRESS_HISTORY = 65536;
+  localparam int S3_ENTRY_EDGES = 3;
+  localparam int FLIP_RELEASE_CYCLES = 7;
+
+  // stalls that the port does not show. a way update takes the tag port for two cycles, and a MIGRATE or an
+  // INSTALL holds a REDIRECTED request in S2 for one. a write that sets a dirty bit stops waiting in the cycle
+  // of each migration start's word clear, which can cost it its frame position and eight cycles. a write held
+  // at a commit mark is released after a return to COPYING and enters S3 at most thirteen edges after the
+  // request ahead of it entered the egress queue.
+  localparam int UPDATE_ALLOWANCE = 2;
+  localparam int DESCRIPTOR_ALLOWANCE = 1;
+  localparam int WORD_CLEAR_ALLOWANCE = 8;
+  localparam int RETURN_HOLD_ALLOWANCE = 13;
+  int egress_wait_bound;
+  bit egress_active;
+  bit out_refused;
+  longint out_load_edge;
+  bit room_known [EGRESS_HISTORY];
+  bit mirror_blocking [EGRESS_HISTORY];
+  bit push_event [EGRESS_HISTORY];
+  bit mirror_grant_event [EGRESS_HISTORY];
+  longint update_cycles_before [EGRESS_HISTORY];
+  longint create_cycles_before [EGRESS_HISTORY];
+  longint update_cycles;
+  longint create_cycles;
+  command_record table_commands [$];
+  longint table_sent [$];
+  longint migrate_first [$];
+  longint migrate_last [$];
+  int commit_phase_pages;
+  longint last_commit_cycle;
+  int scanned_copy_writes;
+  int scanned_commits;
+  longint mirror_simulated;
+  int mirror_count;
+  bit mirror_hold;
+  bit mirror_fresh;
+  bit mirror_written;
+  int mirror_granted_early;
+  longint mirror_valid_from [$];
+  longint host_load_previous;
+  longint host_waits_measured;
+  longint host_wait_peak;
+  longint host_wait_peak_cycle;
+  longint host_waits_excused;
+  longint host_excused_peak;
+  longint mirror_waits_measured;
+  longint mirror_wait_peak;
+  longint mirror_wait_peak_cycle;
 
   // reset bookkeeping
   int core_reset_cycles;
@@ -237,6 +286,36 @@ module selayar_pme_tb;
     wait_peak = 0;
     wait_peak_cycle = 0;
     reads_after_commit = 0;
+    if (!$value$plusargs("egress_wait_bound=%d", egress_wait_bound))
+      egress_wait_bound = 9;
+    egress_active = 0;
+    out_refused = 0;
+    out_load_edge = 0;
+    update_cycles = 0;
+    create_cycles = 0;
+    commit_phase_pages = 0;
+    last_commit_cycle = -100;
+    scanned_copy_writes = -1;
+    scanned_commits = -1;
+    mirror_simulated = 0;
+    clear_mirror_state();
+    foreach (room_known[i]) begin
+      room_known[i] = 0;
+      mirror_blocking[i] = 0;
+      push_event[i] = 0;
+      mirror_grant_event[i] = 0;
+      update_cycles_before[i] = 0;
+      create_cycles_before[i] = 0;
+    end
+    host_load_previous = 0;
+    host_waits_measured = 0;
+    host_wait_peak = 0;
+    host_wait_peak_cycle = 0;
+    host_waits_excused = 0;
+    host_excused_peak = 0;
+    mirror_waits_measured = 0;
+    mirror_wait_peak = 0;
+    mirror_wait_peak_cycle = 0;
     core_reset_cycles = 0;
     core_run_cycles = 0;
     ready_release_armed = 0;
@@ -319,6 +398,9 @@ module selayar_pme_tb;
     bit [47:0] response_header_next;
     bit [511:0] response_data_next;
     int copy_writes_before;
+    host_request_t oldest;
+    int mirror_depth;
+    bit dirty_setting;
     cycle = cycle + 1;
     model.cycle = cycle;
     copy_writes_before = model.copy_writes_total;
@@ -385,6 +467,8 @@ module selayar_pme_tb;
     if (test_mode)
       egress_waiting = 0;
 
+    egress_head_step();
+
     // egress. Transfers count only once rst_core_n has risen, because the outputs are unknown until the
     // first reset reaches the logic.
     if (!test_mode && egress_waiting && rst_core_n && core_reset_cycles == 0) begin
@@ -399,6 +483,13 @@ module selayar_pme_tb;
         host_transfer_wait();
       else
         other_transfers++;
+      oldest.accept_cycle = 0;
+      oldest.header = '0;
+      if (model.host_fifo.size() > 0)
+        oldest = model.host_fifo[0];
+      dirty_setting = oldest.header[3:0] == OP_WRITE && model.page_migrating(header_key(oldest.header)) &&
+                      model.read_pending.exists(header_address(oldest.header));
+      mirror_depth = model.mirror_expect_address.size();
       if (wait_watch && model.busy_slots() > 0) begin
         if (req_out_header[23:16] != model.engine_requester())
           wait_window_host++;
@@ -406,11 +497,8 @@ module selayar_pme_tb;
           wait_window_copy++;
       end
       model.egress(req_out_header, req_out_data);
+      egress_wait_transfer(oldest, model.mirror_expect_address.size() > mirror_depth, dirty_setting);
       if (req_out_header[23:16] != model.engine_requester()) begin
-        if (share_watch && cycle - last_host_egress > 9) begin
-          long_gap_start.push_back(last_host_egress);
-          long_gap_end.push_back(cycle);
-        end
         if (share_watch && cycle - last_host_egress > host_gap_peak)
           host_gap_peak = cycle - last_host_egress;
         last_host_egress = cycle;
@@ -427,6 +515,7 @@ module selayar_pme_tb;
       end
     end
     other_transfers_at[cycle % WAIT_HISTORY] = other_transfers;
+    egress_room_step();
     if (wait_watch && model.busy_slots() > 0)
       wait_window_cycles++;
     egress_waiting = !test_mode && req_out_valid && !req_out_ready && rst_core_n;
@@ -540,6 +629,10 @@ module selayar_pme_tb;
       command_record record;
       record = config_queue.pop_front();
       record.sent = 1;
+      if (record.command inside {CMD_MIGRATE, CMD_RELEASE, CMD_INSTALL}) begin
+        table_commands.push_back(record);
+        table_sent.push_back(cycle);
+      end
       record.flit_cycle = xbar_cycle;
       record.send_index = model.send_counter;
       model.send_counter++;
@@ -967,6 +1060,9 @@ module selayar_pme_tb;
              model.copy_reads_total, model.copy_writes_total, model.mirror_writes_total, model.status_total,
              model.responses_taken, model.host_other_seen, model.flips_checked, bus_checks, reset_port_checks);
     model.report_rules();
+    $display("NOTE egress waits in cycles with room: %0d host requests, longest %0d (granted in cycle %0d), %0d over %0d with a documented stall, longest %0d; %0d mirror writes, longest %0d (granted in cycle %0d)",
+             host_waits_measured, host_wait_peak, host_wait_peak_cycle, host_waits_excused, egress_wait_bound,
+             host_excused_peak, mirror_waits_measured, mirror_wait_peak, mirror_wait_peak_cycle);
     if (model.error_count == 0)
       $display("BENCH PASS");
     else
@@ -1044,6 +1140,239 @@ module selayar_pme_tb;
     if (wait_window_cycles == 0 || wait_window_copy == 0 || wait_measured == 0)
       model.error($sformatf("%s egress share window saw no host request competing with copies", name));
   endtask
+
+  // egress wait. a grant shows as the load of the egress head a cycle later, and the queue surely has room in a
+  // cycle after one in which the head was not refused. a host request waits in S3 from three edges after its
+  // acceptance or from the load of the host request ahead of it.
+  function automatic void clear_mirror_state();
+    mirror_count = 0;
+    mirror_hold = 0;
+    mirror_fresh = 0;
+    mirror_written = 0;
+    mirror_granted_early = 0;
+    mirror_valid_from.delete();
+  endfunction
+
+  function automatic void egress_head_step();
+    egress_active = !test_mode && rst_core_n && core_started && core_reset_cycles == 0;
+    if (!egress_active) begin
+      clear_mirror_state();
+      for (; mirror_simulated < cycle; mirror_simulated++) begin
+        push_event[mirror_simulated % EGRESS_HISTORY] = 0;
+        mirror_grant_event[mirror_simulated % EGRESS_HISTORY] = 0;
+      end
+      host_load_previous = 0;
+      table_commands.delete();
+      table_sent.delete();
+    end
+    if (req_out_valid && !out_refused)
+      out_load_edge = cycle - 1;
+  endfunction
+
+  function automatic void scan_commit_phase();
+    commit_phase_pages = 0;
+    foreach (model.pages[key]) begin
+      if (model.pages[key].committed && model.pages[key].commit_cycle > last_commit_cycle)
+        last_commit_cycle = model.pages[key].commit_cycle;
+      if (model.page_migrating(key) && model.pages[key].copy_writes >= LINES && !model.pages[key].committed)
+        commit_phase_pages++;
+    end
+    scanned_copy_writes = model.copy_writes_total;
+    scanned_commits = model.commits_seen;
+  endfunction
+
+  function automatic void egress_room_step();
+    int index;
+    bit create;
+    longint limit;
+    index = int'(cycle % EGRESS_HISTORY);
+    room_known[index] = egress_active && !(req_out_valid && !req_out_ready);
+    out_refused = req_out_valid && !req_out_ready;
+
+    // way updates that may be under way
+    while (table_commands.size() > 0 && (table_commands[0].answered || table_commands[0].must_ignore)) begin
+      if (table_commands[0].command == CMD_MIGRATE && table_commands[0].answered) begin
+        migrate_first.push_back(table_sent[0]);
+        migrate_last.push_back(cycle);
+        if (migrate_first.size() > 256) begin
+          void'(migrate_first.pop_front());
+          void'(migrate_last.pop_front());
+        end
+      end
+      void'(table_commands.pop_front());
+      void'(table_sent.pop_front());
+    end
+    create = 0;
+    foreach (table_commands[i])
+      if (table_commands[i].command != CMD_RELEASE)
+        create = 1;
+    if (!egress_active || model.copy_writes_total != scanned_copy_writes || model.commits_seen != scanned_commits)
+      scan_commit_phase();
+    update_cycles_before[index] = update_cycles;
+    create_cycles_before[index] = create_cycles;
+    if (table_commands.size() > 0 || commit_phase_pages > 0 || cycle <= last_commit_cycle + FLIP_RELEASE_CYCLES)
+      update_cycles++;
+    if (create)
+      create_cycles++;
+
+    // the mirror model runs two cycles behind, once the grants of a cycle have shown at the port
+    limit = out_refused ? out_load_edge - 2 : cycle - 2;
+    while (egress_active && mirror_simulated <= limit)
+      mirror_cycle();
+  endfunction
+
+  function automatic void mirror_cycle();
+    int index;
+    bit push;
+    bit grant;
+    bit fetch;
+    index = int'(mirror_simulated % EGRESS_HISTORY);
+    push = push_event[index];
+    grant = mirror_grant_event[index];
+    push_event[index] = 0;
+    mirror_grant_event[index] = 0;
+    mirror_blocking[index] = mirror_count == MIRROR_ENTRIES || (mirror_count > 0 && !mirror_hold && !mirror_fresh);
+
+    // a pushed entry is read out from the second cycle after its push
+    fetch = mirror_count > 0 && !(mirror_count == 1 && mirror_written) && !mirror_fresh && (!mirror_hold || grant) &&
+            !push;
+
+    // a grant seen ahead of the holding register comes from a refused stretch, where the port shows it late
+    if (grant && !mirror_hold)
+      mirror_granted_early++;
+    mirror_count = mirror_count + int'(push) - int'(fetch);
+    mirror_written = push;
+    if (mirror_fresh && mirror_granted_early > 0) begin
+      mirror_granted_early--;
+    end else if (mirror_fresh) begin
+      mirror_hold = 1;
+      mirror_valid_from.push_back(mirror_simulated + 1);
+    end else if (grant) begin
+      mirror_hold = 0;
+    end
+    mirror_fresh = fetch;
+    mirror_simulated++;
+  endfunction
+
+  function automatic longint room_cycles(input longint first, input longint last, input bit mirrored);
+    longint count;
+    count = 0;
+    if (last - first >= EGRESS_HISTORY - 4)
+      first = last - EGRESS_HISTORY + 4;
+    for (longint c = last; c >= first; c--) begin
+      if (mirrored && mirror_blocking[c % EGRESS_HISTORY])
+        break;
+      if (room_known[c % EGRESS_HISTORY])
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit seen_between(input longint first, input longint last,
+                                      const ref longint counts [EGRESS_HISTORY]);
+    if (last - first >= EGRESS_HISTORY - 4)
+      first = last - EGRESS_HISTORY + 4;
+    return counts[(last + 1) % EGRESS_HISTORY] > counts[first % EGRESS_HISTORY];
+  endfunction
+
+  function automatic int migrations_between(input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (migrate_first[i])
+      if (migrate_first[i] <= last && migrate_last[i] >= first)
+        count++;
+    foreach (table_commands[i])
+      if (table_commands[i].command == CMD_MIGRATE && table_sent[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void egress_wait_transfer(input host_request_t request, input bit pushed, input bit dirty_setting);
+    longint grant;
+    longint start;
+    longint waited;
+    int allowance;
+    bit behind;
+    bit host;
+    bit mirror;
+    bit write;
+    page_key_t key;
+    if (!egress_active)
+      return;
+    grant = out_load_edge - 1;
+    host = req_out_header[23:16] != model.engine_requester();
+    mirror = !host && req_out_header[3:0] == OP_WRITE && req_out_header[15:4] >= 12'h100;
+    if (host && pushed)
+      push_event[grant % EGRESS_HISTORY] = 1;
+    if (mirror)
+      mirror_grant_event[grant % EGRESS_HISTORY] = 1;
+    while (mirror_simulated <= grant)
+      mirror_cycle();
+
+    if (host) begin
+      start = request.accept_cycle + S3_ENTRY_EDGES;
+      behind = host_load_previous >= start;
+      if (behind)
+        start = host_load_previous;
+      host_load_previous = out_load_edge;
+      key = header_key(request.header);
+      write = request.header[3:0] == OP_WRITE;
+
+      // a write held at a COMMITTING entry enters S3 at most eight edges after the COMMITTED status entered the
+      // egress queue, which the port shows a cycle later
+      if (write && model.pages.exists(key) && model.pages[key].committed &&
+          model.pages[key].commit_cycle >= request.accept_cycle &&
+          model.pages[key].commit_cycle + FLIP_RELEASE_CYCLES > start) begin
+        start = model.pages[key].commit_cycle + FLIP_RELEASE_CYCLES;
+        behind = 0;
+      end
+      waited = room_cycles(start, grant, pushed);
+      host_waits_measured++;
+      if (waited > host_wait_peak) begin
+        host_wait_peak = waited;
+        host_wait_peak_cycle = grant;
+      end
+
+      allowance = 0;
+      if (waited > egress_wait_bound) begin
+        if (seen_between(request.accept_cycle, grant, update_cycles_before))
+          allowance += UPDATE_ALLOWANCE;
+        if (seen_between(request.accept_cycle, grant, create_cycles_before))
+          allowance += DESCRIPTOR_ALLOWANCE;
+        if (dirty_setting)
+          allowance += WORD_CLEAR_ALLOWANCE * migrations_between(request.accept_cycle, grant);
+        if (write && model.pages.exists(key) && model.pages[key].copy_writes >= LINES && !model.pages[key].committed)
+          allowance += RETURN_HOLD_ALLOWANCE;
+      end
+      if (waited > egress_wait_bound + allowance) begin
+        string entry;
+        entry = behind ? ", at which the host request ahead of it entered the egress queue," : "";
+        model.error($sformatf("host request accepted at cycle %0d waited %0d cycles with room in S3 from edge %0d%s until its grant in cycle %0d, more than %0d",
+                              request.accept_cycle, waited, start, entry, grant, egress_wait_bound + allowance));
+      end else if (waited > egress_wait_bound) begin
+        host_waits_excused++;
+        if (waited > host_excused_peak)
+          host_excused_peak = waited;
+      end
+    end
+
+    if (mirror) begin
+      while (mirror_valid_from.size() > 1 && mirror_valid_from[1] <= grant)
+        void'(mirror_valid_from.pop_front());
+      if (mirror_valid_from.size() == 0 || mirror_valid_from[0] > grant)
+        return;
+      start = mirror_valid_from.pop_front();
+      waited = room_cycles(start, grant, 0);
+      mirror_waits_measured++;
+      if (waited > mirror_wait_peak) begin
+        mirror_wait_peak = waited;
+        mirror_wait_peak_cycle = grant;
+      end
+      if (waited > egress_wait_bound)
+        model.error($sformatf("mirror write held from cycle %0d waited %0d cycles with room until its grant in cycle %0d, more than %0d",
+                              start, waited, grant, egress_wait_bound));
+    end
+  endfunction
 
   // sustained workload
   task automatic test_workload();
@@ -2356,19 +2685,6 @@ module selayar_pme_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       if (model.pages.exists(channel_page[channel]))
         wait_commit(channel_page[channel], 20000);
-
-    // a host request may reach S3 a cycle after the one before it was granted, so nine cycles between grants
-    // still keep the frame rule. A way update of a commit takes the tag port and leaves a bubble as well.
-    foreach (long_gap_start[i]) begin
-      bit near_commit;
-      near_commit = 0;
-      foreach (model.pages[key])
-        if (model.pages[key].commit_cycle >= long_gap_start[i] - 40 && model.pages[key].commit_cycle <= long_gap_end[i] + 40)
-          near_commit = 1;
-      if (!near_commit)
-        model.error($sformatf("host requests waited %0d cycles for egress under copy load, more than a frame, from cycle %0d",
-                              long_gap_end[i] - long_gap_start[i], long_gap_start[i]));
-    end
     wait_quiet(20000);
   endtask
 
