@@ -7,7 +7,8 @@ fault they could show was fixed in the plan. DR-18 to DR-21 come from a
 second review of the plan after it gained INSTALL, HOST_ENABLE, the forced
 finish on a timeout and the response drain. DR-22 comes from the timing
 of the routed level after the RTL freeze, not from a review, and DR-23 to
-DR-33 from a reading of run clean_d's records and logs.
+DR-33 from a reading of run clean_d's records and logs. DR-38 to DR-41
+come from the runs of the testbench's egress wait check.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,23 @@ DR-33 from a reading of run clean_d's records and logs.
      - serious
      - open: the restart frees the cell's nets (fb16ce2); a restart in a session of its own is not tried
      - the final report of a release run
+   * - DR-38
+     - A host write that sets a dirty bit stops waiting in the cycle of a migration start's word clear, where the interface says it waits a cycle. It can lose its frame position and wait up to eight cycles more, 16 cycles with room in the workload run and 13 in the random run on seed 4.
+     - minor
+     - open: the interface (Where requests meet, bitmap macro ports and egress port) does not state it. The bench adds eight cycles for each migration start.
+     - egress wait check, ``+test=workload``, ``+test=random +seed=4``
+   * - DR-39
+     - No bound is stated for a host write held at a commit mark and released by a return to COPYING. The bench derives 13 cycles from the steps of a commit, and 10 were seen in the random run on seed 2.
+     - minor
+     - open: the specification (Commit) gives no bound
+     - egress wait check, ``+test=random +seed=2``
+   * - DR-40
+     - After a push into an empty mirror the holding register loads three edges later, because the line address is written a cycle after the data, and a host write that needs a push stays blocked in the read-out cycle. Neither is stated.
+     - minor
+     - open: the interface (Where requests meet, mirror data port) does not state it. The bench's mirror model follows the RTL.
+     - egress wait check
+   * - DR-41
+     - The interface's mirror data port row describes a held mirror write granted in the cycle of a push. That cannot occur, because a push comes from a host grant and one source is granted in a cycle.
+     - minor
+     - open: the row still describes the case
+     - reading of pme_egress and the interface
