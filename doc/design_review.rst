@@ -223,4 +223,4 @@ come from the runs of the testbench's egress wait check.
      - The interface's mirror data port row describes a held mirror write granted in the cycle of a push. That cannot occur, because a push comes from a host grant and one source is granted in a cycle.
      - minor
      - open: the row still describes the case
-     - reading of pme_egress and the interface
+     - RTL, where a push is a host grant (``host_mirror_push``) and the egress port grants one source a cycle
