@@ -112,6 +112,14 @@ checkout it passes (run eco_hold).
   (flow/clock_arrivals.tcl), from which the integration notes take their
   figures.
 - Detailed routing stops after 40 passes.
+- The top-level testbench holds every host request and mirror write to
+  the egress wait bound of nine cycles with room, in each of its twelve
+  runs, with fixed allowances for the stalls that the port does not show
+  (runs/egress_fairness.rst). `signoff run --only design,bench` passed with
+  it on the RTL (design 14 of 14, bench 16 of 16); the full sign-off and
+  the gate-level runs have not run with it. Those runs found four
+  statements missing or wrong in the documents (design review DR-38 to
+  DR-41, open).
 
 The run before clean_d on the same routed database, eco_hold (commit 4802554,
 before the hold ECO timed the data inputs against clk_scan), ended
