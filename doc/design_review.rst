@@ -207,7 +207,7 @@ come from the runs of the testbench's egress wait check.
    * - DR-38
      - A host write that sets a dirty bit stops waiting in the cycle of a migration start's word clear, where the interface says it waits a cycle. It can lose its frame position and wait up to eight cycles more, 16 cycles with room in the workload run and 13 in the random run on seed 4.
      - minor
-     - open: the interface (Where requests meet, bitmap macro ports and egress port) does not state it. The bench adds eight cycles for each migration start.
+     - The interface (Where requests meet, egress port) states that a host write is not waiting in a cycle in which the mirror queue or a word clear holds it in S3, so that such a cycle can cost it its frame position, and the specification (Host writes during a copy) that the write does not request egress in those cycles. The bench adds eight cycles for each migration start.
      - egress wait check, ``+test=workload``, ``+test=random +seed=4``
    * - DR-39
      - No bound is stated for a host write held at a commit mark and released by a return to COPYING. The bench derives 13 cycles from the steps of a commit, and 10 were seen in the random run on seed 2.
@@ -217,10 +217,10 @@ come from the runs of the testbench's egress wait check.
    * - DR-40
      - After a push into an empty mirror the holding register loads three edges later, because the line address is written a cycle after the data, and a host write that needs a push stays blocked in the read-out cycle. Neither is stated.
      - minor
-     - open: the interface (Where requests meet, mirror data port) does not state it. The bench's mirror model follows the RTL.
+     - The specification (Host writes during a copy) states that the head entry is read in the cycle of the held write's grant, or in the first cycle in which the holding register is empty and not being loaded, but not before the second cycle after its push, and that the register holds it from the second cycle after the read. The interface's mirror data port row states both delays. The bench's mirror model follows the RTL.
      - egress wait check
    * - DR-41
      - The interface's mirror data port row describes a held mirror write granted in the cycle of a push. That cannot occur, because a push comes from a host grant and one source is granted in a cycle.
      - minor
-     - open: the row still describes the case
+     - The row states when an entry is read out and when its mirror write waits at egress, in place of the case, and the specification no longer names a push in the cycle of the held write's grant.
      - RTL, where a push is a host grant (``host_mirror_push``) and the egress port grants one source a cycle

@@ -606,7 +606,7 @@ it says that the order is free, a test must accept either order.
      - parking goes first, so the response port never waits
    * - mirror data port
      - a push and the read-out of the queue head
-     - while the holding register is empty and the queue holds entries, the read-out goes first and a host write that needs a push waits. When the held write is granted in the cycle of a push, the push goes first and the read-out follows in the next cycle.
+     - while the holding register is empty and the queue holds entries, the read-out goes first and a host write that needs a push waits. An entry is read out from the second cycle after its push, and its mirror write waits at egress from the second cycle after the read-out.
    * - read slot
      - several channels with a copy read ready
      - served round-robin. A read takes the lowest-numbered free slot.
@@ -618,7 +618,7 @@ it says that the order is free, a test must accept either order.
      - accepted, discarded and counted in ``DISCARD_COUNT``
    * - egress port
      - several sources waiting in one cycle
-     - granted by rank (copy write, copy read, host, mirror write, status), except in frame positions 1 to 4 of an eight-cycle frame, which belong to the copy read, host, mirror and status sources. An owner that was waiting in the cycle before its position without a grant is the only source that can be granted in the position's cycle, which is left unused if the owner has stopped waiting. Any source that waits through nine cycles in which the queue has room is granted at least once. Beyond this and the orders within a source, the order between sources is free.
+     - granted by rank (copy write, copy read, host, mirror write, status), except in frame positions 1 to 4 of an eight-cycle frame, which belong to the copy read, host, mirror and status sources. An owner that was waiting in the cycle before its position without a grant is the only source that can be granted in the position's cycle, which is left unused if the owner has stopped waiting. Any source that waits through nine cycles in which the queue has room is granted at least once. A host write is not waiting in a cycle in which the mirror queue or a word clear holds it in S3, so such a cycle can cost it its frame position. Beyond this and the orders within a source, the order between sources is free.
    * - egress port
      - copy writes of different slots
      - the order is free

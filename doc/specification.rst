@@ -333,20 +333,23 @@ and copy order agree on egress order. READ_PENDING is tested first.
   which leaves later, returns its data.
 
 The write mirror holds up to 64 writes in its data macros, in push order,
-and the write at its head in a holding register, which is its egress
-source. An entry leaves the macros when its data is read into the holding
-register. The next entry is read in the cycle in which the held write is
-granted, unless a push takes the macro port in that cycle, so a mirror write
-enters the egress queue at most every other cycle. The tag of a mirror write
-is 0x100 plus its macro entry. A channel's count of queued mirror writes
-rises one cycle after a push and falls at the edge at which a mirror write
-of its page enters the egress queue.
+and the write at its head in a holding register, which is its egress source.
+An entry leaves the macros when its data is read into the holding register.
+The head entry is read in the cycle in which the held write is granted, or
+in the first cycle in which the holding register is empty and not being
+loaded, but not before the second cycle after its push. The register holds
+it from the second cycle after the read, so a mirror write enters the egress
+queue at most every other cycle. The tag of a mirror write is 0x100 plus its
+macro entry. A channel's count of queued mirror writes rises one cycle after
+a push and falls at the edge at which a mirror write of its page enters the
+egress queue.
 
 A write that needs a mirror push waits in S3 while the mirror macros are
 full, and while they hold entries but the holding register is empty and not
 being loaded. A write that sets a dirty bit waits in S3 for one cycle when a
-migration start clears its bitmap word in the same cycle. Everything behind
-a waiting write in the request pipeline waits too.
+migration start clears its bitmap word in the same cycle. In those cycles
+the write does not request egress. Everything behind a waiting write in the
+request pipeline waits too.
 
 Re-copy passes
 ~~~~~~~~~~~~~~

@@ -119,7 +119,9 @@ checkout it passes (run eco_hold).
   it on the RTL (design 14 of 14, bench 16 of 16); the full sign-off and
   the gate-level runs have not run with it. Those runs found four
   statements missing or wrong in the documents (design review DR-38 to
-  DR-41, open).
+  DR-41). The interface and the specification now state DR-38, DR-40 and
+  DR-41; DR-39, the bound for a write released by a return to COPYING,
+  is open.
 
 The run before clean_d on the same routed database, eco_hold (commit 4802554,
 before the hold ECO timed the data inputs against clk_scan), ended
