@@ -91,3 +91,4 @@ balance_d4,2026-12-27,a9024c7,ECO ahead of the fill cells on a copy of run clean
 clean_e,2026-12-27,a9024c7,release build: make signoff in a clean clone of a9024c7 stopped in the final report on DRT-1231 in the hold ECO's routing; resumed at fb16ce2 with the routing's restart and stopped at 3515 violations; on the routed and filled database: check_targets clk_core skew 95.4 ps and insertion 277.1 to 372.5 ps (545 registers after 350 ps; mirror hold group 447); macros 278.2 to 331.8 ps; clk_xbar 278.8 to 325.1 ps; port registers +25.1 ps; setup -224.8 ps at SS after 20 SLVT swaps on nine response inputs; hold -7.4 ps at FF before the hold ECO,-224.8,,,-7.4,5,0,,68234
 ci_6042889,2026-12-27,6042889,.ci/run in a clean clone on three threads alone on the machine (9 of 9 passed; function 307 s beside place 716 s; early sign-off 207 s),,,,,,,,
 ci_ece03b8,2026-12-28,ece03b8,.ci/run in a clean clone on three threads beside a detailed routing on twelve (9 of 9 passed in 1779 s; function 546 s; early sign-off 404 s),,,,,,,,
+ci_acbf438,2026-12-28,acbf438,.ci/run in a clean clone on eight threads alone on the machine (9 of 9 passed in 1112 s; function 242 s; place 988 s; early sign-off 110 s),,,,,,,,

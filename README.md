@@ -193,7 +193,7 @@ the port register window, the scan shift of every chain on the final
 netlist, the figure record (written by run clean_d's sign-off), the
 hand-off views with `make handoff` (written from run clean_d), the clock
 controller bench on a routed netlist of the current RTL in Icarus and
-Verilator (run clean_e), and CI (9 of 9 on ece03b8).
+Verilator (run clean_e), and CI (9 of 9 on acbf438).
 
 Open (signoff/pending):
 - Clock tree (targets_final): in run clean_d clk_core skew 154.0 ps
@@ -256,7 +256,7 @@ matches nothing, an illegal macro or an unconnected supply). Then come the
 floorplan check on the placed database and once on a damaged copy, the pin
 order check on the placed database and once with two bus pins exchanged,
 and `signoff run --early` on the placed database. Its last line counts the
-steps passed and failed. On ece03b8, with the testbench's egress wait check, it passed 9 of 9 in a clean clone on three threads beside a detailed routing on twelve, in 1,779 s (function 546 s, early sign-off 404 s; run ci_ece03b8). On 6042889 it passed 9 of 9 in a clean clone on three threads alone on the machine (function 307 s beside the flow through placement 716 s, then the early sign-off 207 s; run ci_6042889); the later commits change records, documents and script comments only. On a9024c7 it passed 9 of 9 in a clean clone on three threads, beside a routed ECO on ten and a placement on twelve (function 302 s beside the flow through placement 732 s, then the early sign-off 209 s; run ci_a9024c7). On b0bcc60 it passed 9 of 9 in 1,161 s on three
+steps passed and failed. On acbf438, which changes the interface and specification only, it passed 9 of 9 in a clean clone on eight threads alone on the machine, in 1,112 s (function 242 s beside the flow through placement 988 s, then the early sign-off 110 s; run ci_acbf438). On ece03b8, with the testbench's egress wait check, it passed 9 of 9 in a clean clone on three threads beside a detailed routing on twelve, in 1,779 s (function 546 s, early sign-off 404 s; run ci_ece03b8). On 6042889 it passed 9 of 9 in a clean clone on three threads alone on the machine (function 307 s beside the flow through placement 716 s, then the early sign-off 207 s; run ci_6042889); the later commits change records, documents and script comments only. On a9024c7 it passed 9 of 9 in a clean clone on three threads, beside a routed ECO on ten and a placement on twelve (function 302 s beside the flow through placement 732 s, then the early sign-off 209 s; run ci_a9024c7). On b0bcc60 it passed 9 of 9 in 1,161 s on three
 threads in a clean clone beside a detailed routing on twelve (run
 ci_b0bcc60); the run before it, on 13bde6f, failed the place step on two
 unconstrained endpoints, the D pins of the controllers' new test_mode
